@@ -28,3 +28,7 @@ uncertainty_ns = [0.008, 0.030]
 [[timing.clock]]
 name = "*"
 uncertainty_ns = [0.008, 0.030]
+
+[[goal]]
+figure = "die_area_um2"
+max = 11240.0                  # outline at freeze, 130.2 x 86.1 um from 48% starting utilization

@@ -67,3 +67,7 @@ load_ff = 10
 [[goal]]
 figure = "bench_dense_elements_per_cycle"
 min = 15.0                     # sixteen elements a cycle at four lanes, less ramp and arbitration
+
+[[goal]]
+figure = "die_area_um2"
+max = 85300.0                  # outline at freeze, 412.6 x 206.3 um, 2:1 around the partitions with 12 um channels
