@@ -29,6 +29,7 @@ include tools/flow.mk
 include tools/levels.mk
 include tools/sim.mk
 include tools/scan.mk
+include eco/eco.mk
 -include murphi/model.mk
 
 # CONTINUOUS INTEGRATION

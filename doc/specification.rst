@@ -562,13 +562,62 @@ Saturation ECO
 The base revision lets a sum overflow to infinity. The saturating revision
 clamps every adder result beyond the largest finite BF16 value (0x7F7F0000 in
 FP32) to that value with its sign, as the interface specification defines
-under Arithmetic.
+under Arithmetic. Both revisions ship and are signed off at every level, as
+``reduce_slice`` and ``reduce_top`` and as ``reduce_slice_sat`` and
+``reduce_top_sat``.
 
-- It is applied after netlist freeze, on the routed slice, at the adder
-  outputs into the write register.
-- The SRAMs, pins and clock tree of the slice, the front end and the top stay
-  frozen.
-- At most 300 cells per slice are added or moved. New flops go on existing
-  clock leaves and scan chains.
-- Both revisions ship and are signed off at every level, as ``reduce_slice``
-  and ``reduce_top`` and as ``reduce_slice_sat`` and ``reduce_top_sat``.
+Behaviour
+~~~~~~~~~
+
+- A result clamps when its magnitude (bits 30:0) is above 0x7F7F0000 and it
+  is not a NaN. FP32 overflow to infinity, an infinite operand and a finite
+  FP32 result between 0x7F7F0001 and 0x7F7FFFFF all clamp. A result of
+  exactly 0x7F7F0000 is kept.
+- A NaN result stays the quiet NaN 0x7FC00000. Since a slab of the
+  saturating revision never holds an infinity, the sum of infinities of
+  opposite sign cannot occur there, and only a NaN element gives a NaN.
+- An infinite element clamps at its first addition. A later element of the
+  opposite infinity then gives the largest finite value of its own sign,
+  not NaN.
+- The slice forms sums in one place only. Stream-adds, scatter-adds and the
+  scatter-adds of a list-to-slab conversion all pass the ``LANES`` adder
+  outputs into the write register. The list append, the drain and the
+  encoder add nothing. Every element passes an adder, and the encoder rounds
+  0x7F7F0000 to 0x7F7F, so the saturating revision never sends a BF16
+  infinity.
+
+Change
+~~~~~~
+
+- One clamp sits on each adder lane's FP32 result in A5, ahead of the rotate
+  into the write register's positions. The write register, and with it the
+  forward path from A6 to A1, therefore holds clamped values, and the next
+  addition to that element reads the clamped value. The loop stays at seven
+  cycles and no register is added.
+- A clamp compares the magnitude with 0x7F7F0000, masks the NaN codes, and
+  then clears bit 23, sets bits 22:16 and clears bits 15:0. Bits 31:24 are
+  unchanged, because every clamped value already has them. That is 24 gates
+  and a compare of about 17 cells a lane, so about 165 cells for four lanes,
+  against the limit of 300 added or moved cells.
+- In the base layout the A5 to A6 paths have 196 ps of setup slack at SS, and
+  the clamp adds about two gate delays to them.
+
+Method
+~~~~~~
+
+- The RTL change is a patch to a copy of the frozen RTL, so the base
+  databases still build from the frozen sources. The patched copy keeps the
+  adder outputs and the clamp outputs as nets of their own.
+- The patched copy is synthesized with the base settings. The ECO script
+  finds each adder output bit in the routed base netlist by random
+  simulation of both netlists from the same register, port and SRAM values,
+  copies the clamp cells between the kept nets into the routed database,
+  moves the loads of each changed adder output onto the clamp output, and
+  places the new cells in the free sites kept beside the write registers.
+  Unchanged cells stay locked. The touched nets are routed incrementally,
+  fill is added again and the views are written.
+- The SRAMs, pins and clock tree of the slice, the front end and the top's
+  own layout stay frozen. The top of the saturating revision is the base
+  top with the patched slice's GDS and timing views.
+- The equivalence check proves the patched layout's netlist equal to the
+  synthesized patched RTL, register by register.
