@@ -30,6 +30,7 @@ include tools/levels.mk
 include tools/sim.mk
 include tools/scan.mk
 include eco/eco.mk
+include tools/eco.mk
 -include murphi/model.mk
 
 # CONTINUOUS INTEGRATION

@@ -1,4 +1,7 @@
-lassign $argv level out_dir   ;# from the project root
+lassign $argv level out_dir rtl_dir   ;# from the project root
+if {$rtl_dir eq ""} {
+  set rtl_dir rtl
+}
 file mkdir $out_dir
 
 set platform $env(FLOW_HOME)/platforms/asap7
@@ -49,8 +52,8 @@ if {$level eq "reduce_top"} {
 }
 
 # SOURCES
-set package rtl/reduce_pkg.sv
-set sources [lsort [lsearch -all -inline -not -exact [glob rtl/*.sv] $package]]
+set package $rtl_dir/reduce_pkg.sv
+set sources [lsort [lsearch -all -inline -not -exact [glob $rtl_dir/*.sv] $package]]
 if {$level eq "reduce_top"} {
   foreach partition $partitions {
     read_rtl -blackbox $partition
