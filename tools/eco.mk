@@ -48,3 +48,21 @@ views-reduce_slice_sat: $(SAT_RESULTS)/6_final.odb constraints/reduce_slice_func
 	  $(LAYPNR) -threads $(FLOW_THREADS) -exit -no_splash flow/common/views.tcl > $(SAT_BUILD)/views/reduce_slice_$$corner.log 2>&1 \
 	  || { tail -5 $(SAT_BUILD)/views/reduce_slice_$$corner.log; exit 1; }; \
 	done
+
+# TOP OF THE SATURATING REVISION
+# The base top's own layout, merged with the patched slice's GDS in place of
+# the base slice's. Its DEF and netlist are the base top's.
+TOP_SAT_BUILD := $(FLOW_BUILD)/reduce_top_sat
+TOP_SAT_RESULTS := $(FLOW_BUILD)/reduce_top/results/asap7/reduce_top/sat
+
+.PHONY: gds-reduce_top_sat
+
+gds-reduce_top_sat:
+	test -f $(SAT_BUILD)/final.gds
+	test -f $(TOP_RESULTS)/6_final.def
+	mkdir -p $(TOP_SAT_RESULTS) $(TOP_SAT_BUILD) $(FLOW_BUILD)/reduce_top/logs/asap7/reduce_top/sat
+	cp $(TOP_RESULTS)/6_final.def $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.sdc $(TOP_SAT_RESULTS)/
+	$(call FLOW_ORFS,reduce_top) FLOW_VARIANT=sat \
+	  ADDITIONAL_GDS="$(abspath $(FLOW_BUILD)/reduce_frontend/final.gds) $(abspath $(SAT_BUILD)/final.gds)" \
+	  do-gds > $(TOP_SAT_BUILD)/gds.log 2>&1 || { tail -20 $(TOP_SAT_BUILD)/gds.log; exit 1; }
+	cp $(TOP_SAT_RESULTS)/6_final.gds $(TOP_SAT_BUILD)/final.gds
