@@ -6,49 +6,43 @@ hardened ``reduce_top`` of 412.56 x 206.28 um. Inside it the front end
 (``reduce_frontend``) and four copies of the slice (``reduce_slice``) are
 hardened partitions of their own, so the chip sees one macro with one outline
 and one set of pins. The saturating revision (``reduce_top_sat``, with
-``reduce_slice_sat`` inside) has the same outline, pins, power hook-up and
-timing arcs and can replace the base revision in place. No register tells the
-two revisions apart. The outline was fixed from the synthesized areas at RTL
-freeze. The saturating revision is not built yet, so its views below are
-still to come.
+``reduce_slice_sat`` inside) replaces the base revision in place. No register
+tells the two revisions apart.
 
-Views
------
+Every figure below is from the clean sign-off run of commit 1432200 (run
+record "Sign-off from a clean checkout") unless another run is named. The kit
+has only typical views of the SRAMs, which are timed with a 10% derate, so
+every figure that rests on them (timing through an SRAM, power and IR drop)
+is an estimate.
 
-``make signoff`` builds every level from a clean checkout, and ``make views``
-then writes the base revision's views into ``build/handoff``.
+Pins
+----
 
-=========== ================================================================
-View        Contents
-=========== ================================================================
-LEF         abstract with pins, obstructions on M1 to M7 and the M8 and M9
-            power straps, with the keep-out left open
-Liberty     one model per corner, SS (0.63 V, 100 C) for setup and FF
-            (0.77 V, 0 C) for hold
-netlist     Verilog of the routed engine, partitions included
-SPEF        parasitics of the top and of each partition
-GDS         full layout, partitions merged
-SDC         constraints by mode (``func``, ``shift``)
-=========== ================================================================
+Pins are placed on three edges. The north edge has none. Positions are from
+the south-west corner of the die, in um.
 
-The same views exist for ``reduce_frontend`` and ``reduce_slice``, which the
-top is built from and which flat timing across the hierarchy reads. The kit
-has only typical views of the SRAMs, so every figure in the Liberty models
-that passes through an SRAM is an estimate derated by 10%.
+=============================== ===== ======= ====================================
+Group                           Edge  Layers  Position
+=============================== ===== ======= ====================================
+``ingress0_``, ``ingress1_``    west  M4, M6  y 21.8 to 88.8, the two ports
+                                              interleaved
+``ingress2_``, ``ingress3_``    west  M4, M6  y 134.9 to 188.6, the two ports
+                                              interleaved
+``egress_``                     east  M4, M6  y 68.2 to 87.8
+``ring_in_``, ``ring_out_``     south M5, M7  x 201.3 to 202.3
+``ring_clk``                    south M7      x 201.2
+``core_clk``                    south M7      x 276.8
+``core_rst_n``, ``ring_rst_n``  south M5, M7  x 202.5 and 202.4
+``scan_mode``, ``scan_en``      south M5, M7  x 202.6 and 257.2
+``scan_in``                     south M5, M7  x 200.9 to 210.4
+``scan_out``                    south M5, M7  x 200.7 to 364.0
+``VDD``, ``VSS``                die   M9      straps over the whole die, see Power
+=============================== ===== ======= ====================================
 
-Pins and layers
----------------
-
-============ =============================================================
-Edge         Pins
-============ =============================================================
-west         ``ingress0_`` to ``ingress3_`` (on the front end's west edge)
-east         ``egress_``
-south        ``ring_in_``, ``ring_out_``, ``core_clk``, ``ring_clk``,
-             ``core_rst_n``, ``ring_rst_n``, ``scan_en``, ``scan_mode``,
-             ``scan_in``, ``scan_out``
-north        none
-============ =============================================================
+Each ingress port has 89 inputs (``valid``, ``data[63:0]``,
+``header[23:0]``) and the ``ready`` output, and the egress port the same
+count the other way round. The port list itself is in the interface
+specification (Pademelon-RED interface, Ports of reduce_top).
 
 ========= ============= ==========================================================
 Level     Signal layers Notes
@@ -60,40 +54,182 @@ top       M1 to M7      crossbar and drain buses over the slices on M6 and M7
 chip      M8 and M9     power only over the engine
 ========= ============= ==========================================================
 
-The chip routes no signal over the engine. The 25 um keep-out inside the
-outline holds the chip's thermal and process monitor. The engine has no
-cells, routing or obstruction in it below M8, and the monitor's own wiring
-must leave through M8 or above or stay inside the square.
+The chip routes no signal over the engine.
+
+Clocks
+------
+
+``core_clk`` and ``ring_clk`` are asynchronous to each other. ``core_clk``
+feeds a trunk that divides along the middle channel to every partition's
+clock pin and to the top's own registers. The top balances its tree against
+the partitions' insertion delays from their timing views.
+
+The mean insertion delay from each clock pin to the registers it reaches, at
+the two sign-off corners:
+
+========================== ====================== ========= ========= ===================
+Clock and registers        Frequency, func, shift SS (ps)   FF (ps)   Detail at SS (ps)
+========================== ====================== ========= ========= ===================
+``core_clk``, top's own    1.0 GHz, 100 MHz       470       267       444 to 521
+``core_clk``, slices       1.0 GHz, 100 MHz       about 427 about 244 pins at 204 to 205
+``core_clk``, front end    1.0 GHz, 100 MHz       about 456 about 267 pin at 251
+``ring_clk``, top's own    100 MHz, 100 MHz       87        50        85 to 88
+========================== ====================== ========= ========= ===================
+
+The top's figures are the sign-off's mean over its 6,420 ``core_clk`` and 109
+``ring_clk`` registers. A partition's figure is the arrival at its clock pin,
+read from the top's sign-off database and SPEF under the ``func`` SDC as the
+mean of early and late, plus the mean insertion delay behind that pin from
+the partition's own sign-off (slice 222 ps at SS and 121 ps at FF, front end
+205 ps and 118 ps). The Liberty models count from the clock pin and carry
+these delays in their arcs.
+
+Resets
+------
+
+============== ============ ==============================================
+Reset          Clock        Minimum low time and behaviour
+============== ============ ==============================================
+``core_rst_n`` ``core_clk`` Pademelon-RED interface, Resets
+``ring_rst_n`` ``ring_clk`` Pademelon-RED interface, Resets
+============== ============ ==============================================
+
+Both are active low, may be asserted and released at any time, and either may
+be applied alone. Each enters a two-flop synchronizer of its own clock for
+assertion and release. The wire from each pin to the first stage is bounded to
+1,000 ps, and hold is not checked on it. With ``scan_mode`` high the
+synchronizers are bypassed and the tester drives the resets directly.
+
+Port budgets
+------------
+
+The chip keeps its side of each port within the delays below, at SS and at
+FF. They are the budgets of the specification (Timing budgets), as the
+``func`` SDC applies them. Every minimum delay is 0. The delays count from
+``core_clk`` or ``ring_clk`` at the engine's register nearest the mean
+arrival of the top's own registers (470 ps at SS for ``core_clk``), not from
+the clock pin, so the chip's flops on the far side of a port should see the
+clock about as late as the engine's registers.
+
+============================= ===== =========== ============ ========== ==========
+Pins                          Clock Input delay Output delay Setup, SS  Hold, FF
+============================= ===== =========== ============ ========== ==========
+ingress valid, data, header   core  450 ps                   +61.8 ps   +38.8 ps
+``ingressN_ready``            core              450 ps       +348.7 ps  +60.4 ps
+egress valid, data, header    core              500 ps       +214.8 ps  +59.2 ps
+``egress_ready``              core  500 ps                   +78.3 ps   +31.5 ps
+``ring_in_``                  ring  5 ns                     +4,843 ps  +16.3 ps
+``ring_out_``                 ring              5 ns         +4,783 ps  +61.8 ps
+scan chains 0 to 7            core  300 ps      300 ps
+scan chain 8                  ring  3 ns        3 ns
+============================= ===== =========== ============ ========== ==========
+
+The slack columns are the worst of each group in the ``func`` sign-off. The
+ingress inputs share the top's worst setup slack with the scan hand-over from
+the front end into ``u_slice0``. In ``shift`` mode both clocks run at 100 MHz,
+the ingress, egress and scan ports have 3 ns each way and the ring ports keep
+their 5 ns. The outputs are timed into 10 fF, the egress outputs into 20 fF,
+and the inputs are driven by a ``BUFx4_ASAP7_75t_L``.
 
 Power
 -----
 
-The engine's supplies are its M9 straps, 1.6 um wide with one of each rail
-every 5.4 um. The chip lands a bump of each rail on them at a pitch of 40 um
-or less and feeds every strap of the rail under the bump's footprint. The
-engine's sign-off assumes 16 um pads 32.4 um apart on each rail, centred on a
-strap of their rail, so that each pad covers three straps. The engine's static IR budget starts at the bumps and
-is shared between the top and the partitions as the specification gives
-under Power grid and IR drop. Any drop above the bumps is the chip's.
+The engine's supplies are its M9 straps, 1.6 um wide and running south to
+north over the whole die, with one strap of each rail every 5.4 um, so that
+VDD and VSS alternate 2.7 um apart. The chip lands bumps of each rail on them
+at a pitch of 40 um or less and feeds every strap of the rail under a bump's
+footprint. Any drop above the bumps is the chip's.
+
+The sign-off models 16 um pads on a 32.4 um grid on each rail, 78 a rail,
+each centred on a strap of its rail so that it covers three straps. The VDD
+pads are centred at x = 11.26 + 32.4 i and y = 8.0 + 32.4 j, the VSS pads at
+x = 8.56 + 32.4 i and y = 24.2 + 32.4 j (i = 0 to 12, j = 0 to 5). Each pad
+feeds each of its three straps at five points 3.5 um apart, which gives the
+1,170 source points of each rail in the top's sign-off power settings
+(``signoff/reduce_top.power.toml``, written by ``scripts/bump_sources.py``
+from the early IR run's bump and strap lists). A chip bump map that differs
+from this grid should be fed back through that script and the top's IR
+analysis run again.
 
 Inside the engine the top's M8 and M9 grid joins every partition's straps at
 each crossing with them (M5 in the slices, M6 in the front end). The chip
 connects to the M9 straps only.
 
-Clocks and resets
------------------
+Keep-out
+--------
 
-- ``core_clk`` (1.0 GHz) and ``ring_clk`` (100 MHz) are asynchronous to each
-  other. Both enter at the south edge, and in ``shift`` both run at 100 MHz.
-  ``core_clk`` feeds a trunk up the channel between the south slices that
-  divides along the middle channel to every partition. Its insertion delay is
-  in the Liberty models.
-- ``core_rst_n`` and ``ring_rst_n`` are active low and may be asserted and
-  released at any time. Each is synchronized inside the engine on both edges.
-  Each must stay low for its minimum length (interface specification,
-  Resets) with both clocks running, and either may be applied alone.
-- ``ingressN_ready`` and ``egress_valid`` fall on the edge at which the logic
-  behind them enters reset, so no handshake completes into a reset.
+The 25 um square at x 194.2 to 219.2 and y 99.5 to 124.5, centred on the
+crossing of the slice array's channels, holds the chip's thermal and process
+monitor. The engine has no cells and no routing in it below M8, and the LEF
+leaves it open on M1 to M7. The engine's M8 and M9 straps cross the square,
+so the monitor's wiring leaves it on M8 or above between those straps, or
+stays inside it.
+
+IR drop
+-------
+
+The drops of the top and of a partition add at every cell. The specification
+(Power grid and IR drop) shares 3% of the supply on each rail as 2.5% at the
+top and 0.5% inside each partition. The static analysis ran at the
+workload's power (307.9 mW for the engine) with the supplies held ideal at
+the source points above, as a share of 0.7 V. These figures are estimates.
+
+========= ====== ================================== ==================================
+Level     Share  VDD                                VSS
+========= ====== ================================== ==================================
+slice     0.5%   0.353% (2.47 mV)                   0.352% (2.47 mV)
+front end 0.5%   0.380% (2.66 mV)                   0.377% (2.64 mV)
+top       2.5%   2.327% (16.3 mV, at ``u_slice1``)  2.098% (14.7 mV, at ``u_slice2``)
+========= ====== ================================== ==================================
+
+The worst sum on one rail is 2.327% + 0.380% = 2.71% of the 3%.
+
+Views
+-----
+
+``make views`` writes the base revision's views into ``build/handoff``. The
+saturating revision has the same set under its own names, with
+``reduce_slice_sat`` in place of ``reduce_slice``. Its views are not yet
+built, and every figure in these notes is the base revision's.
+
+======= ========================================= ==========================================
+View    Base revision                             Saturating revision
+======= ========================================= ==========================================
+LEF     ``reduce_top``, pins, obstructions on M1  ``reduce_top_sat``, the same abstract
+        to M7, the M8 and M9 straps
+Liberty ``reduce_top`` at slow (SS, 0.63 V,       ``reduce_top_sat`` at the same three
+        100 C), typical (TT, 0.7 V, 25 C) and     corners
+        fast (FF, 0.77 V, 0 C)
+netlist ``reduce_top``, ``reduce_frontend``,      ``reduce_top_sat``, ``reduce_frontend``,
+        ``reduce_slice``                          ``reduce_slice_sat``
+SPEF    the top, the front end and the slice      the top and the front end unchanged,
+                                                  ``reduce_slice_sat``
+SDC     ``func`` and ``shift``                    the same files
+GDS     merged, partitions included               merged, with ``reduce_slice_sat``
+======= ========================================= ==========================================
+
+Each level has one SPEF, which serves every corner. The kit has one set of
+extraction rules, and the sign-off's SS, TT and FF parasitics read the same
+69.13 pF at the top. Each slice copy takes the slice's SPEF by its instance
+path.
+
+The merged GDS holds the SRAMs as empty cells under the kit's macro names
+(``fakeram_256x64``, ``fakeregfile_128x64`` and ``fakeram7_256x34``), since the
+kit has no layout for them. The chip fills those cells with its own SRAM
+layouts.
+
+Revisions
+---------
+
+The revisions differ only in the slice. The saturating slice is the routed
+base slice with a clamp on each adder lane, placed and routed as an ECO with
+every other cell locked, so its layout, netlist, SPEF and timing views
+change. The top of the saturating revision is the base top with the new
+slice's views. Its own layout, its pins and their layers, its power hook-up,
+its SDC and its port budgets are the same as the base revision's, so the
+chip's floorplan and power plan take either revision unchanged. Apart from
+the cell names, only the top's Liberty models, its netlist and merged GDS
+and the slice's own views change.
 
 Scan
 ----
@@ -110,19 +246,9 @@ Ring
 
 The sixteen engines form one daisy chain on ``ring_clk``. Each engine's
 ``ring_out_`` drives the next one's ``ring_in_``, and the controller closes
-the loop. The engine is timed to the ring budgets of the specification
-(Timing budgets), and the chip times the wires between engines with the
-Liberty models. The frame and the registers are given in the interface
-specification under Ring and Registers.
-
-Port timing
------------
-
-The ingress, egress and ring ports are timed against the external delays
-listed in the specification under Timing budgets. The chip must keep its side
-of each port within them, at both corners. ``core_clk`` insertion delay is in
-the Liberty models, and the chip balances its own tree to the engine's clock
-pin with it.
+the loop. The chip times the wires between engines with the Liberty models
+against the ring budgets above. The frame and the registers are given in the
+interface specification under Ring and Registers.
 
 What the switch must do
 -----------------------
@@ -141,3 +267,50 @@ The engine depends on the switch for these rules:
   under Ring, and the next only after the previous one has returned.
 - After a ring reset, read back any register that was being written, because
   the write may or may not have taken effect.
+
+Weak points
+-----------
+
+Each weak point below comes with the check that chip integration should make.
+
+- **DRC is sampled.** The sign-off command runs the deck on a draw of
+  windows. At the top each draw covers 177 of the die's 882 windows. The
+  clean run's draw and a second draw on the same layout (seed 2, at commit
+  d76bc4c) were both clean, and since the two may overlap at most 354 windows
+  were checked. The slice and the front end were checked on one draw each,
+  36 of 126 and 36 of 114 windows. The chip's full DRC must cover the whole
+  engine, and in particular the top's power grid, where the via stacks from
+  M5 to M9 broke the M6 and M7 width and V6 and V7 rules before the grid was
+  mended (run record "Routing the top").
+- **No signal-integrity analysis.** The router's crosstalk cures were turned
+  off at the top, while the crossbar and drain buses run over the slices on
+  M6 and M7 (144,495 um of wire on M6 and 83,006 um on M7). No
+  signal-integrity analysis was run at any level, so crosstalk delay and
+  glitches on those buses are unchecked. Each level was also extracted on its
+  own, so the coupling between the top's buses and the slices' M5 wiring
+  under them is in no SPEF. Chip integration should extract the engine with
+  the slices' wiring in place and time the coupling on those buses with an
+  SI-aware timer, at SS for setup and at FF for hold and glitches. The top's
+  worst slacks are +61.8 ps of setup at SS and +14.0 ps of hold at FF.
+- **SRAM views are typical only.** The SRAMs are timed from typical views
+  with a 10% derate at SS and FF, and their power comes from the same
+  typical views, so every timing path through an SRAM, the power and the IR
+  drop above are estimates. With the chip's own SRAM views, the engine should be
+  timed again at both corners and its IR analysis run again.
+- **Hold buffers at the top.** About 12,800 of the top's 31,314 cells are
+  hold buffers (clean sign-off run of commit 1432200, on the layout of the
+  top's second routing at commit fe32240, which placed 12,847). They come
+  from the skew between the encoder's gated clock subtrees. They meet hold at
+  FF in the sign-off, and the chip's SI-aware hold analysis should include
+  them.
+- **Surviving mutants.** Eight mutants survive the sign-off's draw: two at
+  the top, five in the slice and one in the front end (run record "Mutants
+  at every level"). Each was run by hand, and none changed the top's outputs
+  except in timing the interface leaves free. The chip's own tests should
+  include a ring read cut by a core reset and ring writes and error frames
+  read back, which are the cases the top's and the front end's survivors
+  touch.
+- **Slew on** ``scan_en``. At SS the ``scan_en`` tree reaches an encoder
+  clock gate with 319.6 ps of slew against the 320 ps limit, with the pin
+  driven by a ``BUFx4_ASAP7_75t_L``. The chip must drive ``scan_en`` at
+  least as strongly.
