@@ -382,9 +382,35 @@ outlines follow from the synthesized areas:
 Level            Die (um)            Basis
 ================ =================== =========================================
 slice            130.2 x 86.1        18,688 cells at 48%, 126:83 shape
-front end        52.0 x 184.3        22,304 cells at 52%, height of the array
+front end        52.0 x 184.3        22,304 cells and scan flops at 52%,
+                                     height of the array
 top              412.6 x 206.3       2:1 around the partitions' views
 ================ =================== =========================================
+
+The two partitions were sized on different bases. The slice's core holds its
+synthesized netlist and its macros at 48%, while the front end's holds its
+netlist with 518 um2 added for the scan flops at 52%. The outlines stay as
+frozen, and we state the starting utilization of both on the usual basis,
+which is the standard-cell area of the synthesized netlist plus the macros'
+outline area, over the core area. The cell areas are from the synthesis
+reports of the clean sign-off run of commit 1432200, and the core areas from
+the rows of its final DEF.
+
+========= ========== =========== ========= ========================== ====== ======
+Level     Cells um2  Macros um2  Sum um2   Core um2                   Start  Target
+========= ========== =========== ========= ========================== ====== ======
+slice     2,744.8    2,528.1     5,272.9   129.114 x 85.05 = 10,981.1 48.0%  48%
+front end 3,549.7    750.1       4,299.8   50.49 x 183.06 = 9,242.7   46.5%  52%
+========= ========== =========== ========= ========================== ====== ======
+
+The macro areas are the outlines of the six slice macros and the two front
+end macros. The synthesis reports give their Liberty areas instead (2,476.7
+and 731.0 um2), which are not used here.
+
+The slice meets its target. The front end misses it, starting at 46.5%
+against 52%, and we carry this as a weak point. At 52% its netlist and
+macros would fill 8,269 um2, so its core is about 970 um2 (12%) larger than
+the target calls for.
 
 Outline
 ~~~~~~~
