@@ -66,3 +66,30 @@ gds-reduce_top_sat:
 	  ADDITIONAL_GDS="$(abspath $(FLOW_BUILD)/reduce_frontend/final.gds) $(abspath $(SAT_BUILD)/final.gds)" \
 	  do-gds > $(TOP_SAT_BUILD)/gds.log 2>&1 || { tail -20 $(TOP_SAT_BUILD)/gds.log; exit 1; }
 	cp $(TOP_SAT_RESULTS)/6_final.gds $(TOP_SAT_BUILD)/final.gds
+
+# CHECKS OF THE SATURATING HIERARCHY
+# The project's own checks read each level's build by a fixed layout, so the
+# saturating hierarchy gets a folder of links: the base top and front end,
+# and the patched slice's results and netlist under the base slice's names.
+SAT_FLOW := $(BUILD)/flow_sat
+
+.PHONY: sat-flow scan-shift-sat x-check-sat flat-timing-sat
+
+sat-flow:
+	test -f $(SAT_RESULTS)/6_final.odb
+	rm -rf $(SAT_FLOW)
+	mkdir -p $(SAT_FLOW)/reduce_slice/results/asap7/reduce_slice $(SAT_FLOW)/reduce_slice/reports/asap7/reduce_slice
+	ln -s $(abspath $(FLOW_BUILD)/reduce_top) $(SAT_FLOW)/reduce_top
+	ln -s $(abspath $(FLOW_BUILD)/reduce_frontend) $(SAT_FLOW)/reduce_frontend
+	ln -s $(abspath $(SAT_RESULTS)) $(SAT_FLOW)/reduce_slice/results/asap7/reduce_slice/base
+	ln -s $(abspath $(FLOW_BUILD)/reduce_slice/reports/asap7/reduce_slice/base) $(SAT_FLOW)/reduce_slice/reports/asap7/reduce_slice/base
+	ln -s $(abspath $(SAT_BUILD)/final.v) $(SAT_FLOW)/reduce_slice/final.v
+
+scan-shift-sat: sat-flow
+	$(MAKE) --no-print-directory scan-shift SCAN_FLOW=$(SAT_FLOW) SCAN_BUILD=$(BUILD)/scan_sat
+
+x-check-sat: eco-sources
+	$(MAKE) --no-print-directory x-check X_SOURCE=$(ECO_SRC)/rtl SCAN_BUILD=$(BUILD)/scan_sat
+
+flat-timing-sat: sat-flow
+	$(MAKE) --no-print-directory flat-timing FLOW_BUILD=$(SAT_FLOW) FLAT_BUILD=$(BUILD)/flat_sat

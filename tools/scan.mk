@@ -99,12 +99,13 @@ scan-shift-cases: $(SCAN_BUILD)/cells.v
 # FOUR-STATE RESET
 # Each level's RTL, or its netlist with the kit's cell models, starts from
 # unknown state and is reset once.
-X_RTL := rtl/reduce_pkg.sv $(filter-out rtl/reduce_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+X_SOURCE ?= rtl
+X_RTL := $(X_SOURCE)/reduce_pkg.sv $(filter-out $(X_SOURCE)/reduce_pkg.sv,$(sort $(wildcard $(X_SOURCE)/*.sv)))
 X_LEVELS ?= reduce_top reduce_frontend reduce_slice
 
 x-check-rtl-%:
 	@mkdir -p $(SCAN_BUILD)/x_rtl_$*
-	@python3 scripts/scan_shift.py reset-bench --top $* --source rtl/$*.sv --output $(SCAN_BUILD)/x_rtl_$*/x_check_dut.svh
+	@python3 scripts/scan_shift.py reset-bench --top $* --source $(X_SOURCE)/$*.sv --output $(SCAN_BUILD)/x_rtl_$*/x_check_dut.svh
 	@printf '%s\n' $(abspath $(X_RTL) $(wildcard tb/cells/*.v) scripts/x_check_tb.sv) $(SCAN_MACROS) > $(SCAN_BUILD)/x_rtl_$*/files.f
 	$(call SCAN_POPPY,$(SCAN_BUILD)/x_rtl_$*,x_check_tb,)
 
