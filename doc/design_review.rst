@@ -4,7 +4,8 @@ Pademelon-RED design review
 Each row is a case that failed against the plan, with the fix now in the
 specification and the testbench run or flow run that covers it. R1 to R12 come
 from the first review of the plan and R13 to R18 from a second reading of the
-fixed plan.
+fixed plan. E1 to E8 come from the review of the saturation ECO's plan, which
+was given the requirements and the plan alone.
 
 .. list-table::
    :header-rows: 1
@@ -163,3 +164,73 @@ fixed plan.
        between frames. After reset the input is ignored until valid is low,
        and a run of any other length is discarded.
      - ring
+   * - E1
+     - Element 4 gets 7F00 twice, with an add to element 12 (same register
+       file, next row) issued between them. The plan said the second read
+       takes the write register's data in A1, but by then that register
+       holds the write to row 1, so the first sum looked lost.
+     - serious as read
+     - No change to the design. The match is made at A0 against the write in
+       A6 and the word travels into A1 with the read. A write that has left
+       A6 is visible to the register file's next read. The Accumulate loop
+       section now says so.
+     - saturate (forwarded crossing blocks), slab, accumulate loop model check
+   * - E2
+     - One adder output bit reaches the rotate cells through a repair
+       buffer or a copy of its driver. Moving the loads of one net only
+       leaves the other positions unclamped (7FFF0000 stored, 7FC0 sent).
+     - moderate
+     - The edit script takes every routed net that carries the bit. Nets fed
+       by buffers and inverters follow their source, and every other copy
+       has its loads moved. More than one source, or none, stops the script.
+     - equiv of ``reduce_slice_sat``, saturate run on the netlist
+   * - E3
+     - Synthesis builds the clamp condition from signals inside the adder
+       rather than from the kept adder outputs, so the copied cells read a
+       net that the routed netlist does not have.
+     - moderate
+     - The condition is taken from the A5 registers on purpose (see E4), and
+       the script stops its copy only at the kept adder outputs and at
+       register and port outputs, which pair by name. Any other input stops
+       the script.
+     - the ECO record (``eco_patch.txt``), equiv of ``reduce_slice_sat``
+   * - E4
+     - A condition that reads all 31 bits of the sum adds six or seven
+       stages behind the rounding carry. The first layout missed setup by
+       309 ps at SS.
+     - moderate
+     - The condition is computed from the A5 registers, beside the rounding
+       increment, and only one gate follows the sum. The new cells are
+       sized and buffered with every base cell and net held. Setup is
+       +30.0 ps at SS after the ECO.
+     - slack of ``reduce_slice_sat``, ECO run record
+   * - E5
+     - Incremental routing can move a clock leaf's wires or other cells,
+       and the plan checked neither.
+     - moderate
+     - ``[frozen]`` keeps ports, pins and their order, outline, clock tree
+       and placement. Only fill cells may give way, and only the nets whose
+       pins changed lose their wires.
+     - frozen and goals of ``reduce_slice_sat``
+   * - E6
+     - The count of about 165 cells left out buffers, sizing and the cells
+       that repair would move.
+     - minor
+     - The goal ``eco_cells`` is ``cells_added + cells_moved`` from the
+       frozen check, at most 300. Moved loads are listed separately.
+     - goals of ``reduce_slice_sat``
+   * - E7
+     - +inf and -inf for one element from two ports in the same cycle give
+       7F7F or FF7F by arrival order, where the base revision gives NaN
+       either way.
+     - minor
+     - Stated in the interface specification (Arithmetic). The order of
+       contributions from different ports is already free.
+     - saturate (chains 11 and 12, both orders)
+   * - E8
+     - ``> 0x7F7F0000`` mutated to ``>=`` clamps 0x7F7F0000 to itself, a
+       mutant that no test can kill.
+     - minor
+     - The compare is written as ``>= 0x7F7F0001``, whose mutant misses the
+       sum one ulp over the limit.
+     - saturate (chain 0, 7F7F + 7380)

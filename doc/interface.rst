@@ -114,6 +114,10 @@ Arithmetic
   (``reduce_top_sat``) replaces every adder result whose magnitude exceeds
   0x7F7F0000, infinities included and NaN excluded, by 0x7F7F0000 with the
   result's sign.
+  The next addition to that element reads the clamped value, so an
+  infinite element followed by the opposite infinity gives the largest
+  finite value of the later sign, not NaN. Where the two come from
+  different ports, their order, and with it the sign, is free.
 - The result is rounded from FP32 to BF16 to nearest even. NaN gives 0x7FC0.
 
 Result encoding

@@ -143,9 +143,11 @@ neighbouring elements that share a row never wait for each other (a sparse
 beat with entries 36 and 37 issues back to back).
 
 - **Stall.** An issue waits at A0 while an element it reads is in A1 to A5.
-- **Forward.** A read that hits a write the register file cannot yet return,
-  the one in A6 or one written too recently to be read back, takes the
-  write register's data in A1. A whole-row write matches both halves of its
+- **Forward.** A read that hits a write the register file cannot yet return
+  takes the write register's data instead. The match is made at A0, while
+  the write is in A6 and the register file still returns the old word, and
+  the forwarded word travels with the read into A1. A write that has left A6
+  is already visible to a read issued after it. A whole-row write matches both halves of its
   row and forwards zero for the half it does not carry.
 - **Write mask.** The write register chooses between a whole-row and a half
   write from the row's valid bit, counting the row as valid when the write in
