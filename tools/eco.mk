@@ -84,6 +84,7 @@ sat-flow:
 	ln -s $(abspath $(SAT_RESULTS)) $(SAT_FLOW)/reduce_slice/results/asap7/reduce_slice/base
 	ln -s $(abspath $(FLOW_BUILD)/reduce_slice/reports/asap7/reduce_slice/base) $(SAT_FLOW)/reduce_slice/reports/asap7/reduce_slice/base
 	ln -s $(abspath $(SAT_BUILD)/final.v) $(SAT_FLOW)/reduce_slice/final.v
+	ln -s $(abspath $(SAT_BUILD)/views) $(SAT_FLOW)/reduce_slice/views
 
 scan-shift-sat: sat-flow
 	$(MAKE) --no-print-directory scan-shift SCAN_FLOW=$(SAT_FLOW) SCAN_BUILD=$(BUILD)/scan_sat
@@ -93,3 +94,11 @@ x-check-sat: eco-sources
 
 flat-timing-sat: sat-flow
 	$(MAKE) --no-print-directory flat-timing FLOW_BUILD=$(SAT_FLOW) FLAT_BUILD=$(BUILD)/flat_sat
+
+views-sat: sat-flow
+
+# The SLVT share of the patched slice, from its final DEF
+check-slvt-sat:
+	mkdir -p $(BUILD)/checks_sat/reduce_slice
+	cp $(SAT_BUILD)/final.def $(BUILD)/checks_sat/reduce_slice/placed.def
+	$(MAKE) --no-print-directory check-slvt-reduce_slice CHECK_BUILD=$(BUILD)/checks_sat CHECK_LOGS=$(BUILD)/checks_sat

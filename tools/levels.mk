@@ -115,31 +115,46 @@ endef
 $(foreach level,reduce_frontend reduce_slice,$(eval $(call LEVEL_VIEW_RULES,$(level))))
 
 # HAND-OFF VIEWS
-# The routed top as chip integration takes it: LEF, one Liberty model a
-# corner (each in a laypnr session of its own, from an SDC without
-# set_driving_cell), the merged GDS, the netlist, the SPEF of the top and of
-# each partition, and the SDC of each mode.
+# The routed top as chip integration takes it, for each revision: LEF, one
+# Liberty model a corner (each in a laypnr session of its own, from an SDC
+# without set_driving_cell), the merged GDS, the netlists, the SPEF of the
+# top and of each partition for each corner, the partitions' views, and the
+# SDC of each mode. The kit has one set of extraction rules, so a level's SPEF
+# is the same at every corner. The saturating revision takes its partitions
+# from the links of tools/eco.mk.
 HANDOFF_DIR := $(BUILD)/handoff
 
-.PHONY: views
-views: $(TOP_RESULTS)/6_final.odb $(FLOW_BUILD)/reduce_top/final.gds flow/reduce_top/views.tcl
-	mkdir -p $(HANDOFF_DIR)
-	grep -v set_driving_cell constraints/reduce_top_func.sdc > $(HANDOFF_DIR)/reduce_top_views.sdc
+.PHONY: views views-base views-sat
+
+views: views-base views-sat
+
+# $(1) revision, $(2) folder of the levels' builds, $(3) merged GDS of the top
+define HANDOFF_RULES
+views-$(1): $(TOP_RESULTS)/6_final.odb $(3) flow/reduce_top/views.tcl
+	rm -rf $(HANDOFF_DIR)/$(1)
+	mkdir -p $(HANDOFF_DIR)/$(1)
+	grep -v set_driving_cell constraints/reduce_top_func.sdc > $(HANDOFF_DIR)/$(1)/reduce_top_views.sdc
 	for corner in $(LEVEL_VIEW_CORNERS); do \
-	  VIEW_CORNER=$$corner VIEW_PARTITIONS=$(FLOW_BUILD) VIEW_ODB=$(TOP_RESULTS)/6_final.odb \
-	  VIEW_SPEF=$(TOP_RESULTS)/6_final.spef VIEW_SDC=$(HANDOFF_DIR)/reduce_top_views.sdc VIEW_DIR=$(HANDOFF_DIR) \
-	  $(LAYPNR) -threads $(FLOW_THREADS) -exit -no_splash flow/reduce_top/views.tcl > $(HANDOFF_DIR)/reduce_top_$$corner.log 2>&1 \
-	  || { tail -5 $(HANDOFF_DIR)/reduce_top_$$corner.log; exit 1; }; \
+	  VIEW_CORNER=$$$$corner VIEW_PARTITIONS=$(2) VIEW_ODB=$(TOP_RESULTS)/6_final.odb \
+	  VIEW_SPEF=$(TOP_RESULTS)/6_final.spef VIEW_SDC=$(HANDOFF_DIR)/$(1)/reduce_top_views.sdc VIEW_DIR=$(HANDOFF_DIR)/$(1) \
+	  $(LAYPNR) -threads $(FLOW_THREADS) -exit -no_splash flow/reduce_top/views.tcl > $(HANDOFF_DIR)/$(1)/reduce_top_$$$$corner.log 2>&1 \
+	  || { tail -5 $(HANDOFF_DIR)/$(1)/reduce_top_$$$$corner.log; exit 1; }; \
+	  cp $(TOP_RESULTS)/6_final.spef $(HANDOFF_DIR)/$(1)/reduce_top_$$$$corner.spef; \
+	  for level in reduce_frontend reduce_slice; do \
+	    cp $(2)/$$$$level/results/asap7/$$$$level/base/6_final.spef $(HANDOFF_DIR)/$(1)/$$$${level}_$$$$corner.spef; \
+	  done; \
 	done
-	cp $(FLOW_BUILD)/reduce_top/final.gds $(HANDOFF_DIR)/reduce_top.gds
-	cp $(FLOW_BUILD)/reduce_top/final.v $(HANDOFF_DIR)/reduce_top.v
-	cp $(TOP_RESULTS)/6_final.spef $(HANDOFF_DIR)/reduce_top.spef
+	cp $(3) $(HANDOFF_DIR)/$(1)/reduce_top.gds
+	cp $(FLOW_BUILD)/reduce_top/final.v $(HANDOFF_DIR)/$(1)/reduce_top.v
 	for level in reduce_frontend reduce_slice; do \
-	  cp $(call FLOW_RESULTS,$$level)/6_final.spef $(HANDOFF_DIR)/$$level.spef; \
-	  cp $(FLOW_BUILD)/$$level/final.v $(HANDOFF_DIR)/$$level.v; \
+	  cp $(2)/$$$$level/final.v $(HANDOFF_DIR)/$(1)/$$$$level.v; \
+	  cp $(2)/$$$$level/views/$$$${level}_*.lib $(2)/$$$$level/views/$$$$level.lef $(HANDOFF_DIR)/$(1)/; \
 	done
-	cp constraints/reduce_top_func.sdc constraints/reduce_top_shift.sdc $(HANDOFF_DIR)/
-	ls $(HANDOFF_DIR)
+	cp constraints/reduce_top_func.sdc constraints/reduce_top_shift.sdc $(HANDOFF_DIR)/$(1)/
+	ls $(HANDOFF_DIR)/$(1)
+endef
+$(eval $(call HANDOFF_RULES,base,$(FLOW_BUILD),$(FLOW_BUILD)/reduce_top/final.gds))
+$(eval $(call HANDOFF_RULES,sat,$(BUILD)/flow_sat,$(FLOW_BUILD)/reduce_top_sat/final.gds))
 
 # AREAS
 # Cells, cell area, macro area and core area of each level's synthesized,
