@@ -42,16 +42,21 @@ ci:
 test: unit bench
 
 # SIGN-OFF
-# Every level from its RTL to GDS and the sign-off command on each level, then
-# the project's own checks. The partitions are laid out first. The top is then
-# laid out while the partitions are signed off one after the other, and the
-# top is signed off last, so that one sign-off runs at a time. Every step runs
-# even after a FAIL, and the target fails at the end if any did. The thread
-# counts are pinned, since the router's results follow them.
-# SIGNOFF_FLAGS_<level> adds options to one level's run (--record, say).
+# Both revisions of every level from the RTL to GDS, the sign-off command on
+# each, then the project's own checks and the hand-off views. The partitions
+# are laid out first. The top is then laid out while the partitions are
+# signed off one after the other, with the saturation ECO on the routed slice
+# and the patched slice's sign-off behind them, so that one sign-off runs at a
+# time. The tops of both revisions are signed off last. Every step runs even
+# after a FAIL, and the target fails at the end if any did. The thread counts
+# are pinned, since the router's results follow them.
+# SIGNOFF_FLAGS_<level> adds options to one level's run (--record, say), and
+# SIGNOFF_FLAGS to every level's (--release).
 SIGNOFF_JOBS ?= 6
 PARTITION_THREADS := 8
 TOP_THREADS := 10
+ECO_THREADS := 8
+SIGNOFF_LEVELS := $(LEVELS) reduce_slice_sat reduce_top_sat
 
 signoff:
 	$(MAKE) --no-print-directory layout-reduce_slice FLOW_THREADS=$(PARTITION_THREADS)
@@ -59,9 +64,13 @@ signoff:
 	$(MAKE) --no-print-directory place-reduce_top FLOW_THREADS=$(TOP_THREADS)
 	$(MAKE) -j2 --no-print-directory gds-reduce_top signoff-partitions FLOW_THREADS=$(TOP_THREADS)
 	$(MAKE) --no-print-directory signoff-reduce_top SIGNOFF_JOBS=12
-	$(MAKE) -k --no-print-directory scan-shift scan-shift-cases x-check x-check-cases flat-timing check-levels
-	@grep -H '^SIGNOFF' $(foreach level,$(LEVELS),$(BUILD)/signoff/$(level).log)
-	@! grep -q '^SIGNOFF \(FAIL\|ERROR\)' $(foreach level,$(LEVELS),$(BUILD)/signoff/$(level).log)
+	$(MAKE) --no-print-directory gds-reduce_top_sat FLOW_THREADS=$(TOP_THREADS)
+	$(MAKE) --no-print-directory signoff-reduce_top_sat SIGNOFF_JOBS=12
+	$(MAKE) -k --no-print-directory scan-shift scan-shift-cases x-check x-check-cases flat-timing check-levels \
+	  scan-shift-sat x-check-sat flat-timing-sat check-slvt-sat
+	$(MAKE) --no-print-directory views FLOW_THREADS=$(TOP_THREADS)
+	@grep -H '^SIGNOFF' $(foreach level,$(SIGNOFF_LEVELS),$(BUILD)/signoff/$(level).log)
+	@! grep -q '^SIGNOFF \(FAIL\|ERROR\)' $(foreach level,$(SIGNOFF_LEVELS),$(BUILD)/signoff/$(level).log)
 
 layout-%:
 	$(MAKE) --no-print-directory place-$*
@@ -70,11 +79,13 @@ layout-%:
 signoff-partitions:
 	$(MAKE) --no-print-directory signoff-reduce_slice
 	$(MAKE) --no-print-directory signoff-reduce_frontend
+	$(MAKE) --no-print-directory eco-reduce_slice views-reduce_slice_sat FLOW_THREADS=$(ECO_THREADS)
+	$(MAKE) --no-print-directory signoff-reduce_slice_sat
 
 # A FAIL is kept in the level's log and judged at the end of the target above.
 signoff-%:
 	mkdir -p $(BUILD)/signoff
-	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS_$*) --out $(BUILD)/signoff/$* \
+	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) $(SIGNOFF_FLAGS_$*) --out $(BUILD)/signoff/$* \
 	  > $(BUILD)/signoff/$*.log 2>&1 || true
 	tail -n 3 $(BUILD)/signoff/$*.log
 

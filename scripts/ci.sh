@@ -39,16 +39,20 @@ step model-test make --no-print-directory model-test THREADS="$threads"
 step check-cases make --no-print-directory check-cases
 
 # FUNCTION AND COVERAGE AT EVERY LEVEL
-# The three levels run side by side, each on a third of the threads, and are
-# reported in a fixed order once all have ended.
+# The three levels and the saturating slice run side by side, each on a
+# share of the threads, and are reported in a fixed order once all have
+# ended. The saturating slice's coverage and mutants are left to sign-off.
+step eco-sources make --no-print-directory eco-sources
 level_threads=$(( threads / 3 > 0 ? threads / 3 : 1 ))
-levels="reduce_top reduce_slice reduce_frontend"
+levels="reduce_top reduce_slice reduce_frontend reduce_slice_sat"
 for level in $levels; do
   rm -f "$logs/function-$level.status"
+  checks=lock,design,bench,coverage,mutants
+  [ "$level" = reduce_slice_sat ] && checks=lock,design,bench
   (
     start=$SECONDS
     signoff_step "$logs/function-$level.signoff" "signoff/$level.toml" \
-      --only lock,design,bench,coverage,mutants -j "$level_threads" \
+      --only "$checks" -j "$level_threads" \
       --out "build/signoff/ci-function-$level" > "$logs/function-$level.log" 2>&1
     echo "$? $((SECONDS - start))" > "$logs/function-$level.status"
   ) &

@@ -7,12 +7,11 @@ synth = "build/flow/reduce_slice_sat/synth.v"
 def = "build/flow/reduce_slice_sat/final.def"
 gds = "build/flow/reduce_slice_sat/final.gds"
 
-# Only the fill cells that the new cells replace may go from the base layout.
+# Each ECO cell takes the sites of a run of fill cells of exactly its width,
+# so no other cell moves.
 [frozen]
 start = "build/flow/reduce_slice/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = ["FILLER_*"]
-reason = "each ECO cell takes the sites of a run of fill cells of exactly its width, so those fill cells go and no other cell moves"
 
 [[goal]]
 figure = "eco_cells"
