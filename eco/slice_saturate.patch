@@ -22,7 +22,7 @@
 +
 +  logic rounded_beyond;
 +
-+  assign rounded_beyond = {round_exponent, round_fraction} > LARGEST_FINITE
++  assign rounded_beyond = {round_exponent, round_fraction} >= LARGEST_FINITE + 31'd1
 +                       || ({round_exponent, round_fraction} == LARGEST_FINITE && round_up);
 +  assign beyond_largest = !round_nan && (round_infinite || (!round_zero && rounded_beyond));
 +
