@@ -43,6 +43,11 @@ top, clean sign-off          1432200 sign-off        +61.8   0      +14.0  0    
 hierarchy, flat timing again 1432200 flat timing     +47.1   0      +13.9  -         -     -                 clean checkout
 top, DRC second draw         d76bc4c sign-off (drc)  -       -      -      -         0     -                 clean checkout
 CI on a clean clone          75a0059 CI              -       -      -      -         -     -                 12 passed, 0 failed
+slice ECO, compare from sum  f5a6365 GDS             -309.5  -      -      -         0     -                 saturation ECO
+slice ECO, compare from regs bc90816 GDS             -134.5  -      -      -         0     -                 saturation ECO
+slice ECO, sized             bc90816 GDS             +30.0   0      +14.7  -         0     22,698, 3,432     saturation ECO
+saturating slice, sign-off   3ecf985 sign-off        +33.1   0      +14.6  0         0     22,698, 3,432     saturation ECO, PASS
+saturating hierarchy, checks 3ecf985 simulation      +47.1   0      +13.9  -         -     -                 scan 25, four-state 19
 ============================ ======= =============== ======= ====== ====== ========= ===== ================= ===================
 
 The trial placement rows name the commit whose flow scripts produced them.

@@ -29,6 +29,22 @@ reduce_slice,setup_slack_ns,0.033165
 reduce_slice,synth_cells,18688
 reduce_slice,timed_endpoints,20270
 reduce_slice,wire_length_um,150424
+reduce_slice_sat,bench_dense_elements_per_cycle,15.59
+reduce_slice_sat,bench_steady_end_ns,3123
+reduce_slice_sat,bench_steady_start_ns,759
+reduce_slice_sat,cell_area_um2,3431.51
+reduce_slice_sat,core_area_um2,10981.1
+reduce_slice_sat,die_area_um2,11217.6
+reduce_slice_sat,eco_cells,157
+reduce_slice_sat,excepted_endpoints,0
+reduce_slice_sat,exceptions,4
+reduce_slice_sat,hold_slack_ns,0.014628
+reduce_slice_sat,period_ns,1
+reduce_slice_sat,power_mw,67.0886
+reduce_slice_sat,setup_slack_ns,0.033096
+reduce_slice_sat,synth_cells,18468
+reduce_slice_sat,timed_endpoints,20270
+reduce_slice_sat,wire_length_um,151979
 reduce_top,bench_dense_elements_per_cycle,15.59
 reduce_top,bench_steady_end_ns,3123
 reduce_top,bench_steady_start_ns,759
