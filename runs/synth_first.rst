@@ -9,14 +9,14 @@ The command is ``make synth-LEVEL``; its summary is
 Cell counts
 -----------
 
-=============== ========== ========= ============= ====== ========== ==========
-Level           ``LANES``  Cells     Registers     Macros Cell um2   Estimate
-=============== ========== ========= ============= ====== ========== ==========
-reduce_slice    4          18,698    4,612         6      2,748      24,000
-reduce_slice    5          20,057    4,892         6      2,950      24,000
-reduce_frontend            22,196    7,109         2      3,557      19,000
-reduce_top (own)           13,404    6,521         2      2,645      10,000
-=============== ========== ========= ============= ====== ========== ==========
+================= ========== ========= ============= ====== ========== ==========
+Level             ``LANES``  Cells     Registers     Macros Cell um2   Estimate
+================= ========== ========= ============= ====== ========== ==========
+reduce_slice      4          18,698    4,612         6      2,748      24,000
+reduce_slice      5          20,057    4,892         6      2,950      24,000
+reduce_frontend              22,196    7,109         2      3,557      19,000
+reduce_top (own)             13,404    6,521         2      2,645      10,000
+================= ========== ========= ============= ====== ========== ==========
 
 The ``LANES = 5`` row was synthesized from a copy of the RTL with only the
 package changed.
