@@ -187,29 +187,30 @@ The worst sum on one rail is 2.327% + 0.380% = 2.71% of the 3%.
 Views
 -----
 
-``make views`` writes the base revision's views into ``build/handoff``. The
-saturating revision has the same set under its own names, with
-``reduce_slice_sat`` in place of ``reduce_slice``. Its views are not yet
-built, and every figure in these notes is the base revision's.
+``make views`` writes the views of both revisions, the base revision's into
+``build/handoff/base`` and the saturating revision's into
+``build/handoff/sat``. The cells keep their names (``reduce_top``,
+``reduce_slice``, ``reduce_frontend``) in both, so the chip takes either
+folder without other changes.
 
-======= ========================================= ==========================================
-View    Base revision                             Saturating revision
-======= ========================================= ==========================================
-LEF     ``reduce_top``, pins, obstructions on M1  ``reduce_top_sat``, the same abstract
+======= ============================================ ==========================================
+View    Base revision                                Saturating revision
+======= ============================================ ==========================================
+LEF     ``reduce_top``, pins, obstructions on M1     the same file
         to M7, the M8 and M9 straps
-Liberty ``reduce_top`` at slow (SS, 0.63 V,       ``reduce_top_sat`` at the same three
-        100 C), typical (TT, 0.7 V, 25 C) and     corners
-        fast (FF, 0.77 V, 0 C)
-netlist ``reduce_top``, ``reduce_frontend``,      ``reduce_top_sat``, ``reduce_frontend``,
-        ``reduce_slice``                          ``reduce_slice_sat``
-SPEF    the top, the front end and the slice      the top and the front end unchanged,
-                                                  ``reduce_slice_sat``
-SDC     ``func`` and ``shift``                    the same files
-GDS     merged, partitions included               merged, with ``reduce_slice_sat``
-======= ========================================= ==========================================
+Liberty ``reduce_top`` at slow (SS, 0.63 V, 100 C),  the same corners, from the patched
+        typical (TT, 0.7 V, 25 C) and fast (FF,      slice's models
+        0.77 V, 0 C), with each partition's models
+netlist ``reduce_top``, ``reduce_frontend``,         the same top and front end, the
+        ``reduce_slice``                             patched ``reduce_slice``
+SPEF    the top, the front end and the slice, one    the patched slice's, the others the same
+        file a corner
+SDC     ``func`` and ``shift``                       the same files
+GDS     merged, partitions included                  merged with the patched slice
+======= ============================================ ==========================================
 
-Each level has one SPEF, which serves every corner. The kit has one set of
-extraction rules, and the sign-off's SS, TT and FF parasitics read the same
+The kit has one set of extraction rules, so a level's SPEF is the same at
+every corner, and the sign-off's SS, TT and FF parasitics read the same
 69.13 pF at the top. Each slice copy takes the slice's SPEF by its instance
 path.
 
@@ -227,9 +228,9 @@ every other cell locked, so its layout, netlist, SPEF and timing views
 change. The top of the saturating revision is the base top with the new
 slice's views. Its own layout, its pins and their layers, its power hook-up,
 its SDC and its port budgets are the same as the base revision's, so the
-chip's floorplan and power plan take either revision unchanged. Apart from
-the cell names, only the top's Liberty models, its netlist and merged GDS
-and the slice's own views change.
+chip's floorplan and power plan take either revision unchanged. Only the
+top's Liberty models and merged GDS and the slice's own netlist, SPEF, GDS
+and Liberty models change.
 
 Scan
 ----
