@@ -65,7 +65,9 @@ gds-reduce_top_sat:
 	$(call FLOW_ORFS,reduce_top) FLOW_VARIANT=sat \
 	  ADDITIONAL_GDS="$(abspath $(FLOW_BUILD)/reduce_frontend/final.gds) $(abspath $(SAT_BUILD)/final.gds)" \
 	  do-gds > $(TOP_SAT_BUILD)/gds.log 2>&1 || { tail -20 $(TOP_SAT_BUILD)/gds.log; exit 1; }
-	cp $(TOP_SAT_RESULTS)/6_final.gds $(TOP_SAT_BUILD)/final.gds
+	cp $(TOP_SAT_RESULTS)/6_final.gds $(TOP_SAT_RESULTS)/6_final.def $(TOP_SAT_BUILD)/
+	mv $(TOP_SAT_BUILD)/6_final.gds $(TOP_SAT_BUILD)/final.gds
+	mv $(TOP_SAT_BUILD)/6_final.def $(TOP_SAT_BUILD)/final.def
 
 # CHECKS OF THE SATURATING HIERARCHY
 # The project's own checks read each level's build by a fixed layout, so the
