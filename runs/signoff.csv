@@ -61,3 +61,19 @@ reduce_top,setup_slack_ns,0.061767
 reduce_top,synth_cells,13404
 reduce_top,timed_endpoints,28745
 reduce_top,wire_length_um,407751
+reduce_top_sat,bench_dense_elements_per_cycle,15.59
+reduce_top_sat,bench_steady_end_ns,3123
+reduce_top_sat,bench_steady_start_ns,759
+reduce_top_sat,cell_area_um2,4640.35
+reduce_top_sat,core_area_um2,82448.2
+reduce_top_sat,die_area_um2,85102.9
+reduce_top_sat,excepted_endpoints,372
+reduce_top_sat,exceptions,16
+reduce_top_sat,hold_slack_ns,0.014027
+reduce_top_sat,max_delays_ns,1
+reduce_top_sat,period_ns,1
+reduce_top_sat,power_mw,307.998
+reduce_top_sat,setup_slack_ns,0.061787
+reduce_top_sat,synth_cells,13404
+reduce_top_sat,timed_endpoints,28745
+reduce_top_sat,wire_length_um,407751
