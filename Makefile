@@ -44,7 +44,7 @@ test: unit bench
 # SIGN-OFF
 # Both revisions of every level from the RTL to GDS, the sign-off command on
 # each, then the project's own checks and the hand-off views. The partitions
-# are laid out first. The top is then laid out while the partitions are
+# are laid out first, side by side. The top is then laid out while the partitions are
 # signed off one after the other, with the saturation ECO on the routed slice
 # and the patched slice's sign-off behind them, so that one sign-off runs at a
 # time. The tops of both revisions are signed off last. Every step runs even
@@ -59,13 +59,12 @@ ECO_THREADS := 8
 SIGNOFF_LEVELS := $(LEVELS) reduce_slice_sat reduce_top_sat
 
 signoff:
-	$(MAKE) --no-print-directory layout-reduce_slice FLOW_THREADS=$(PARTITION_THREADS)
-	$(MAKE) --no-print-directory layout-reduce_frontend FLOW_THREADS=$(PARTITION_THREADS)
+	$(MAKE) -j2 --no-print-directory layout-reduce_slice layout-reduce_frontend FLOW_THREADS=$(PARTITION_THREADS)
 	$(MAKE) --no-print-directory place-reduce_top FLOW_THREADS=$(TOP_THREADS)
 	$(MAKE) -j2 --no-print-directory gds-reduce_top signoff-partitions FLOW_THREADS=$(TOP_THREADS)
-	$(MAKE) --no-print-directory signoff-reduce_top SIGNOFF_JOBS=12
+	$(MAKE) --no-print-directory signoff-reduce_top SIGNOFF_JOBS=14
 	$(MAKE) --no-print-directory gds-reduce_top_sat FLOW_THREADS=$(TOP_THREADS)
-	$(MAKE) --no-print-directory signoff-reduce_top_sat SIGNOFF_JOBS=12
+	$(MAKE) --no-print-directory signoff-reduce_top_sat SIGNOFF_JOBS=14
 	$(MAKE) -k --no-print-directory scan-shift scan-shift-cases x-check x-check-cases flat-timing check-levels \
 	  scan-shift-sat x-check-sat flat-timing-sat check-slvt-sat
 	$(MAKE) --no-print-directory views FLOW_THREADS=$(TOP_THREADS)
