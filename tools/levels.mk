@@ -90,6 +90,31 @@ gds-reduce_top:
 stages-reduce_top:
 	@python3 tools/stage_figures.py --reports $(TOP_REPORTS) $(TOP_LOGS) | tee $(FLOW_BUILD)/reduce_top/stages.txt
 
+# CLOCK FIGURES
+# Hold buffers and the spread of clock arrival over the top's own registers at
+# SS, from one stage's database (4_cts on the placement estimate, 6_final with
+# its SPEF). With FIGURES_MAX_HOLD_BUFFERS or FIGURES_MAX_SPREAD_PS the target
+# fails where a bound is missed, and it fails on a missing report too.
+FIGURES_STAGE ?= 6_final
+FIGURES_RESULTS ?= $(TOP_RESULTS)
+FIGURES_PARTITIONS ?= $(FLOW_BUILD)
+FIGURES_OUT = $(FLOW_BUILD)/reduce_top/clock_figures_$(FIGURES_STAGE)
+
+.PHONY: clock-figures-reduce_top
+clock-figures-reduce_top:
+	test -f $(FIGURES_RESULTS)/$(FIGURES_STAGE).odb
+	mkdir -p $(FLOW_BUILD)/reduce_top
+	rm -f $(FIGURES_OUT).rpt
+	FIGURES_ODB=$(FIGURES_RESULTS)/$(FIGURES_STAGE).odb \
+	  FIGURES_SPEF=$(if $(filter 6_final,$(FIGURES_STAGE)),$(FIGURES_RESULTS)/6_final.spef) \
+	  FIGURES_PARTITIONS=$(FIGURES_PARTITIONS) FIGURES_SDC=constraints/reduce_top_func.sdc \
+	  FIGURES_MAX_HOLD_BUFFERS=$(FIGURES_MAX_HOLD_BUFFERS) FIGURES_MAX_SPREAD_PS=$(FIGURES_MAX_SPREAD_PS) \
+	  FIGURES_REPORT=$(FIGURES_OUT).rpt \
+	  $(LAYPNR) -exit -no_splash scripts/top_clock_figures.tcl > $(FIGURES_OUT).log 2>&1; \
+	  status=$$?; \
+	  test -s $(FIGURES_OUT).rpt || { tail -5 $(FIGURES_OUT).log; echo "no clock figures from $(FIGURES_STAGE)"; exit 1; }; \
+	  cat $(FIGURES_OUT).rpt; exit $$status
+
 # PARTITION VIEWS
 # From the routed database and its SPEF, one laypnr session a corner, each
 # from an SDC without set_driving_cell, so that no view takes the slow
