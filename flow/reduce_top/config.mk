@@ -57,6 +57,10 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_COMMON)/report_placed.tcl
 # the register tree.
 export PRE_CTS_TCL = $(level_dir)/cts.tcl
 
+# After the tree the encoder's part of each scan chain is stitched again in
+# the order of the tree, ahead of the common repair step.
+export POST_CTS_TCL = $(level_dir)/cts_post.tcl
+
 # The partitions cover most of the core, so the tree builder would put a
 # double-spaced rule on every level of the tree. In the 12 um channels those
 # nets detoured at global routing and read far more skew than the tree was

@@ -1,0 +1,2 @@
+source [file join [file dirname [info script]] scan_order.tcl]
+source [file join [file dirname [info script]] .. common cts_repair.tcl]
