@@ -17,3 +17,6 @@ foreach entry $::sram_clock_pins {
 }
 set ::sram_clock_pins $srams_only
 utl::info FLW 163 "Left [llength $::sram_clock_pins] SRAM clock pins off the tree, partitions on it."
+
+# CLOCK GATES
+source [file join [file dirname [info script]] gate_clones.tcl]
