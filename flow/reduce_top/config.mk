@@ -57,8 +57,9 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_COMMON)/report_placed.tcl
 # the register tree.
 export PRE_CTS_TCL = $(level_dir)/cts.tcl
 
-# After the tree the slices' clock pins are delayed and the encoder's part of
-# each scan chain is stitched again in the order of the tree, ahead of the
+# After the tree the slices' clock pins are delayed, the buffer SRAMs are hung
+# on the register tree by buffers sized to their pins, and the encoder's part
+# of each scan chain is stitched again in the order of the tree, ahead of the
 # common repair step.
 export POST_CTS_TCL = $(level_dir)/cts_post.tcl
 
