@@ -27,6 +27,27 @@ proc clone_center {points} {
   return [list [expr {$sum_x / [llength $points]}] [expr {$sum_y / [llength $points]}]]
 }
 
+# A gate and its copies take their test enable from the scan enable leaf of
+# their own registers, so that no leaf reaches across the channel. The
+# scan enable nets are kept from repair, so each is opened for the change.
+proc set_local_enable {gate members} {
+  set enable [[[[lindex $members 0 0] getInst] findITerm SE] getNet]
+  set pin [$gate findITerm SE]
+  set nets [list $enable]
+  if {[$pin getNet] ne "NULL"} {
+    lappend nets [$pin getNet]
+  }
+  set kept [lmap net $nets {$net isDoNotTouch}]
+  foreach net $nets {
+    $net setDoNotTouch 0
+  }
+  $pin disconnect
+  $pin connect $enable
+  foreach net $nets flag $kept {
+    $net setDoNotTouch $flag
+  }
+}
+
 set gates {}
 foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]]} {
@@ -87,10 +108,10 @@ foreach gate $gates {
   }
 
   # The gate keeps the first bin and moves to it. Every other bin gets a copy
-  # on the same enable, test enable and clock.
+  # on the same enable and clock.
   set master [$gate getMaster]
   set inputs {}
-  foreach pin {CLK ENA SE} {
+  foreach pin {CLK ENA} {
     lappend inputs $pin [[$gate findITerm $pin] getNet]
   }
   set index 0
@@ -98,6 +119,7 @@ foreach gate $gates {
     lassign [clone_center [lmap member $members {lrange $member 1 2}]] x y
     if {$index == 0} {
       $gate setLocation $x $y
+      set_local_enable $gate $members
       incr index
       continue
     }
@@ -105,6 +127,7 @@ foreach gate $gates {
     foreach {pin net} $inputs {
       [$copy findITerm $pin] connect $net
     }
+    set_local_enable $copy $members
     set net [odb::dbNet_create $block "[$gated getName]_copy$index"]
     $net setSigType CLOCK
     [$copy findITerm GCLK] connect $net

@@ -14,3 +14,6 @@ foreach name {scan_en scan_mode} {
 }
 
 source [file join [file dirname [info script]] .. common check_supplies.tcl]
+
+# SCAN ENABLE LEAVES
+source [file join [file dirname [info script]] scan_enable.tcl]
