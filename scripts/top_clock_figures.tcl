@@ -105,6 +105,42 @@ foreach clock [lsort [dict keys $arrivals]] {
     $earliest [expr {$last_late - $earliest}]]
 }
 
+# SCAN ENABLE TREE
+# Worst slew over every pin that scan_en reaches through its buffers and
+# inverters. The mode holds scan_en by case analysis, which is lifted here,
+# so that the slews are those of the enable switching as a chain starts to
+# shift.
+unset_case_analysis [get_ports scan_en]
+set enable_nets [list [[$block findBTerm scan_en] getNet]]
+set enable_buffers 0
+set enable_pins 0
+set enable_slew 0.0
+set enable_pin ""
+while {[llength $enable_nets]} {
+  set net [lindex $enable_nets 0]
+  set enable_nets [lrange $enable_nets 1 end]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set name "[string map {\\ {}} [$inst getName]]/[[$iterm getMTerm] getName]"
+    set slew [get_property [get_pins $name] slew_max]
+    incr enable_pins
+    if {$slew > $enable_slew} {
+      set enable_slew $slew
+      set enable_pin $name
+    }
+    if {[regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
+      incr enable_buffers
+      lappend enable_nets [[$inst findITerm Y] getNet]
+    }
+  }
+}
+report [format "scan_en tree %d buffers, %d pins, worst slew %.1f ps (%s, SS)" \
+  $enable_buffers $enable_pins $enable_slew $parasitics]
+report "  at $enable_pin"
+
 # BOUNDS
 set failed 0
 if {[info exists env(FIGURES_MAX_HOLD_BUFFERS)] && $env(FIGURES_MAX_HOLD_BUFFERS) ne ""} {
@@ -122,6 +158,14 @@ if {[info exists env(FIGURES_MAX_SPREAD_PS)] && $env(FIGURES_MAX_SPREAD_PS) ne "
     set failed 1
   } else {
     report [format "PASS  core_clk spread %.1f ps, under %s ps" $spread $env(FIGURES_MAX_SPREAD_PS)]
+  }
+}
+if {[info exists env(FIGURES_MAX_SCAN_EN_SLEW_PS)] && $env(FIGURES_MAX_SCAN_EN_SLEW_PS) ne ""} {
+  if {$enable_slew > $env(FIGURES_MAX_SCAN_EN_SLEW_PS)} {
+    report [format "FAIL  scan_en slew %.1f ps, more than %s ps" $enable_slew $env(FIGURES_MAX_SCAN_EN_SLEW_PS)]
+    set failed 1
+  } else {
+    report [format "PASS  scan_en slew %.1f ps, at most %s ps" $enable_slew $env(FIGURES_MAX_SCAN_EN_SLEW_PS)]
   }
 }
 finish $failed
