@@ -91,10 +91,12 @@ stages-reduce_top:
 	@python3 tools/stage_figures.py --reports $(TOP_REPORTS) $(TOP_LOGS) | tee $(FLOW_BUILD)/reduce_top/stages.txt
 
 # CLOCK FIGURES
-# Hold buffers and the spread of clock arrival over the top's own registers at
-# SS, from one stage's database (4_cts on the placement estimate, 6_final with
-# its SPEF). With FIGURES_MAX_HOLD_BUFFERS or FIGURES_MAX_SPREAD_PS the target
-# fails where a bound is missed, and it fails on a missing report too.
+# Hold buffers, the spread of clock arrival over the top's own registers and
+# the worst slew of the scan_en tree at SS, from one stage's database (4_cts
+# on the placement estimate, 6_final with its SPEF). With
+# FIGURES_MAX_HOLD_BUFFERS, FIGURES_MAX_SPREAD_PS or
+# FIGURES_MAX_SCAN_EN_SLEW_PS the target fails where a bound is missed, and it
+# fails on a missing report too.
 FIGURES_STAGE ?= 6_final
 FIGURES_RESULTS ?= $(TOP_RESULTS)
 FIGURES_PARTITIONS ?= $(FLOW_BUILD)
@@ -109,6 +111,7 @@ clock-figures-reduce_top:
 	  FIGURES_SPEF=$(if $(filter 6_final,$(FIGURES_STAGE)),$(FIGURES_RESULTS)/6_final.spef) \
 	  FIGURES_PARTITIONS=$(FIGURES_PARTITIONS) FIGURES_SDC=constraints/reduce_top_func.sdc \
 	  FIGURES_MAX_HOLD_BUFFERS=$(FIGURES_MAX_HOLD_BUFFERS) FIGURES_MAX_SPREAD_PS=$(FIGURES_MAX_SPREAD_PS) \
+	  FIGURES_MAX_SCAN_EN_SLEW_PS=$(FIGURES_MAX_SCAN_EN_SLEW_PS) \
 	  FIGURES_REPORT=$(FIGURES_OUT).rpt \
 	  $(LAYPNR) -exit -no_splash scripts/top_clock_figures.tcl > $(FIGURES_OUT).log 2>&1; \
 	  status=$$?; \
