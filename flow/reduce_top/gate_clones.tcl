@@ -14,7 +14,6 @@ set micron [$block getDbUnitsPerMicron]
 # monitor keep-out.
 set bin_x [expr {round(40.0 * $micron)}]
 set bin_y [expr {round(20.0 * $micron)}]
-set smallest 4
 
 proc clone_center {points} {
   set sum_x 0
@@ -76,37 +75,6 @@ foreach gate $gates {
     continue
   }
 
-  # Bins with fewer than a handful of registers join the nearest larger one.
-  set groups [dict create]
-  set strays {}
-  dict for {key members} $bins {
-    if {[llength $members] >= $smallest} {
-      dict set groups $key $members
-    } else {
-      lappend strays {*}$members
-    }
-  }
-  if {[dict size $groups] < 2} {
-    continue
-  }
-  set centers [dict create]
-  dict for {key members} $groups {
-    dict set centers $key [clone_center [lmap member $members {lrange $member 1 2}]]
-  }
-  foreach member $strays {
-    lassign $member iterm x y
-    set best ""
-    set best_distance 0
-    dict for {key center} $centers {
-      set distance [expr {abs([lindex $center 0] - $x) + abs([lindex $center 1] - $y)}]
-      if {$best eq "" || $distance < $best_distance} {
-        set best $key
-        set best_distance $distance
-      }
-    }
-    dict lappend groups $best $member
-  }
-
   # The gate keeps the first bin and moves to it. Every other bin gets a copy
   # on the same enable and clock.
   set master [$gate getMaster]
@@ -115,7 +83,7 @@ foreach gate $gates {
     lappend inputs $pin [[$gate findITerm $pin] getNet]
   }
   set index 0
-  dict for {key members} $groups {
+  dict for {key members} $bins {
     lassign [clone_center [lmap member $members {lrange $member 1 2}]] x y
     if {$index == 0} {
       $gate setLocation $x $y
