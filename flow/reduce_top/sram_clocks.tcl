@@ -6,8 +6,8 @@ set micron [$block getDbUnitsPerMicron]
 # of the leaf driver of its nearest ungated register, fed from the same net.
 # A copy of a small leaf driver took twice its delay on the SRAM's clock pin,
 # so the SRAM was clocked after the registers that feed it, and its 50 ps of
-# hold took several buffers an input. Here the buffer takes the smallest size
-# that clocks the SRAM no later than its register, or else the largest.
+# hold took several buffers an input. Here the buffer is sized to the pin
+# and fed from a strong net.
 set sizes {BUFx4f_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 
 proc sram_driver {net} {
@@ -97,6 +97,27 @@ dict for {inst_name pin_names} $srams {
     }
   }
 
+  # The leaf's input net can be driven by a small buffer, which two SRAM
+  # buffers slowed by 40 ps in one run, with the registers of its leaf. The
+  # feed moves up the tree to the first net driven by a buffer of size eight
+  # or more.
+  while {1} {
+    set feeder [sram_driver $parent]
+    if {$feeder eq "NULL" || [regexp {^BUFx(8|[1-9][0-9])} [[$feeder getMaster] getName]]} {
+      break
+    }
+    set next NULL
+    foreach iterm [$feeder getITerms] {
+      if {[$iterm isInputSignal]} {
+        set next [$iterm getNet]
+      }
+    }
+    if {$next eq "NULL"} {
+      break
+    }
+    set parent $next
+  }
+
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $sizes 0]] sram_clock_$index]
   set net [odb::dbNet_create $block sram_clock_net_$index]
   $net setSigType CLOCK
@@ -109,13 +130,15 @@ dict for {inst_name pin_names} $srams {
   $buffer setPlacementStatus PLACED
 
   # Size
-  set register_arrival [get_property [get_pins "[string map {\\ {}} [$register getName]]/CLK"] arrival_max_rise]
+  # The smallest size that clocks the SRAM no later than its register, or
+  # else the largest.
   set chosen [lindex $sizes end]
   foreach size $sizes {
     $buffer swapMaster [[ord::get_db] findMaster $size]
     estimate_parasitics -placement
-    set arrival [get_property [get_pins "[string map {\\ {}} $inst_name]/[lindex $pin_names 0]"] arrival_max_rise]
-    if {$arrival <= $register_arrival} {
+    set sram_arrival [get_property [get_pins "[string map {\\ {}} $inst_name]/[lindex $pin_names 0]"] arrival_max_rise]
+    set register_arrival [get_property [get_pins "[string map {\\ {}} [$register getName]]/CLK"] arrival_max_rise]
+    if {$sram_arrival <= $register_arrival} {
       set chosen $size
       break
     }
