@@ -3,15 +3,16 @@ set micron [$block getDbUnitsPerMicron]
 
 # SLICE CLOCK DELAY
 # The tree balances the slices by their slow timing views, which puts their
-# registers level with the top's at SS. From SS to FF the top's long, wire
-# heavy branches speed up less than the slices' short internal trees, so at
-# FF the encoder's drain registers were clocked about 75 ps after the slices
-# that launch into them, and each drain bit took up to six hold buffers.
-# Each slice's clock pin therefore takes the same chain of five buffers
-# after the tree (about 123 ps at SS and 62 ps at FF), which the drain paths
-# pay from their setup slack of 200 ps and more. Crossings between slices
-# keep their timing. The front end is left alone, because a later front end
-# would lose hold on the ingress inputs instead.
+# latest registers level with the top's at SS. A slice's drain registers sit
+# about 40 ps ahead of its latest at SS, and from SS to FF the top's long,
+# wire heavy branches speed up less than the slices' short internal trees. At
+# FF the encoder's drain registers were therefore clocked about 75 ps after
+# the slices that launch into them, and each drain bit took up to six hold
+# buffers. Each slice's clock pin therefore takes the same chain of five
+# buffers after the tree (about 123 ps at SS and 62 ps at FF), which the
+# drain paths pay from their setup slack of 200 ps and more. Every slice moves, so the crossings between slices keep their
+# timing. The front end is left alone, because a later front end would lose
+# hold on the ingress inputs instead.
 set chain_master BUFx4f_ASAP7_75t_R
 set chain_length 5
 
