@@ -45,8 +45,8 @@ export POST_PDN_TCL = $(FLOW_COMMON)/check_supplies.tcl
 # PLACEMENT
 # The stock port buffers go into the port strip west of the front end and
 # beside the encoder. ports.tcl buffers the inputs that the constraints hold
-# by case analysis, which the stock step leaves out, and gives every scan
-# enable pin a local leaf buffer.
+# by case analysis, which the stock step leaves out, and builds their trees,
+# which no later repair mends because they are constant in both modes.
 export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_COMMON)/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(level_dir)/ports.tcl
