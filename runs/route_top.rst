@@ -269,3 +269,206 @@ list with their figures. A whole run after those changes was not made::
     N/A   faults       0 of 0 items passed
     ERROR record       0 of 1 items passed
     FAIL
+
+Third pass: hold buffers and the scan enable tree
+-------------------------------------------------
+
+The signed-off top carried 12,847 hold buffers, a third of its cells, and
+the slowest pin of its ``scan_en`` tree read 0.3196 ns at SS against the
+0.32 ns limit. This pass removes most of the buffers at their causes and
+rebuilds the ``scan_en`` and ``scan_mode`` trees. Each stage was judged
+after the tree and at global route, and the final settings were run from
+placement to GDS at commit 6cdb1bc.
+
+Figures come from ``make clock-figures-reduce_top`` (``FIGURES_STAGE`` is
+``4_cts`` or ``6_final``), which counts the instances that hold repair
+names ``hold`` and a number, and takes the late arrival of the rising edge
+at the clock pin of every flop and lockup latch of the top at SS, with the
+partitions and SRAMs left out. The spread is the latest minus the earliest
+of those arrivals. The tree builder's own message counts differently (early
+against late, derates included) and read 117.3 ps on the signed-off tree,
+where the figure reads 31.0 ps, under the 50 ps bound already. At the end
+the signed-off layout read 85.8 ps. The ``scan_en`` slew is the worst over
+every pin behind the port, with the case analysis of the mode lifted. On the
+signed-off layout it reads 334.8 ps where sign-off read 0.3196 ns, so it
+runs about 5% high. The target fails on a missed bound, a database of
+another block or a missing report, and it failed so on the signed-off
+databases.
+
+Causes
+~~~~~~
+
+We sorted the signed-off layout's hold buffers by the first register or
+block pin that each one's net reaches.
+
+====================================== ========== ==========
+Endpoints                              Signed off This pass
+====================================== ========== ==========
+shift paths between encoder entries    8,639      86
+encoder entries, data                  1,280      90
+drain registers (from the slices)      1,944      214
+ingress into the front end             315        87
+buffer SRAM inputs                     144        81
+other                                  525        436
+total                                  12,847     994
+====================================== ========== ==========
+
+- Shift paths. The chains were stitched by placement, and the encoder's
+  entries lie by bit along the middle channel, so a chain ran through one
+  bit of entry after entry. Each such path crossed from one clock gate's
+  subtree to another's and shared only the root of the tree, so the 5% OCV
+  on about 250 ps of separate clock path and the skew between subtrees ate
+  the margin of a flop-to-flop shift path. After the tree a typical one read
+  -17.6 ps at FF (launch 235.5 ps, capture 285.0 ps).
+- Gated subtrees. An entry's 129 registers spread over up to 300 um, so the
+  subtree behind its gate was a long, wire-heavy net. Its arrival moved far
+  more from the placement estimate to global route (up to 100 ps later at
+  FF) than that of the ungated port registers that feed the entries.
+- Drain crossing. The tree balances the slices by their slow views, so a
+  slice's registers sit level with the top's at SS. The top's branches are
+  long and wire-heavy and speed up less from SS to FF than the slices' own
+  trees, and a slice's drain registers sit about 40 ps ahead of its latest
+  ones. At FF the drain registers of the encoder were clocked about 75 ps
+  after the slice registers that launch into them, and each drain bit took up
+  to six hold buffers while its setup slack stood at 200 ps and more.
+- SRAM clocks. Each buffer SRAM hung on a copy of a small leaf driver, which
+  took twice the leaf's delay on the SRAM's clock pin.
+
+Fix
+~~~
+
+- The encoder's part of each chain is stitched again after the tree, in
+  the order of the tree, and cut into the old tail lengths, so every chain
+  keeps its length and inversion (``flow/reduce_top/scan_order.tcl``).
+- Each encoder clock gate is copied into every 40 x 20 um bin of its
+  registers before the tree (473 copies of 39 gates), so that each gated
+  subtree is a local leaf. Bins are 20 um high so that none holds registers
+  on both sides of the monitor keep-out (``gate_clones.tcl``).
+- Each slice's clock pin gets a chain of five BUFx4f after the tree, 123 ps
+  at SS and 62 ps at FF, paid from the drain paths' setup slack. All four
+  slices move together, so the crossings between them keep their timing. The
+  front end stays, since ingress hold got worse when it moved
+  (``slice_clocks.tcl``).
+- The SRAM clock buffers are fed from the first tree net driven by a buffer
+  of size eight or more and sized to clock the SRAM no later than its
+  register (``sram_clocks.tcl``).
+
+Scan enable and scan mode
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both nets are constant in both modes, so no repair after placement mends
+them, and the later repairs resized the placer's buffers on them for area.
+``ports.tcl`` now builds both trees and keeps them from repair. Every
+``scan_en`` pin gets a BUFx4 leaf for its 30 x 15 um bin with at most 24
+pins, and the leaves hang on a tree split in halves down to groups of 12
+within 80 um, with a repeater every 80 um of longer connection. The tree has
+372 buffers, where the placer's had 348. ``scan_mode`` had a single port buffer for the four slices
+and the front end, and its slice pins read 0.3255 ns at sign-off once the
+placement changed. It now has a BUFx8 below the keep-out for the slices and
+two buffers along the south edge for the front end.
+
+Before and after
+~~~~~~~~~~~~~~~~
+
+================================= ============= =============
+Figure                            Signed off    This pass
+================================= ============= =============
+cells (final)                     38,350        27,090
+cell area (um2)                   4,845.5       4,051.7
+hold buffers                      12,847        994
+hold buffers by stage             5,039, 6,109, 270, 743, 0
+                                  1,699
+spread after the tree (SS)        31.0 ps       29.0 ps
+spread at the end (SS, SPEF)      85.8 ps       79.2 ps
+setup at SS (final)               +58.5 ps      +11.1 ps
+hold at FF (final)                +14.4 ps      +14.8 ps
+power at SS (flow's report)       16.9 mW       18.3 mW
+overflow at global route          628 tracks    377 tracks
+router violations                 0             0
+wire                              407,751 um    394,068 um
+``scan_en`` worst slew (SS)       334.8 ps      219.5 ps
+================================= ============= =============
+
+The stages read::
+
+    stage            setup ws  setup tns  hold ws  hold tns   cells  area um2  notes
+    placed               35.5        0.0      1.6       0.0   24491    3740.9
+    tree                 46.3        0.0     15.0       0.0   26069    3963.3
+    global route          0.1        0.0     15.1       0.0   27090    4051.7  377 tracks over adjusted capacity
+    detailed route          -          -        -         -       -         -  0 violations, 394068 um
+    final                11.1        0.0     14.8       0.0   27090    4051.7
+
+Hold repair put 270 buffers in after the tree and 743 at global route, of
+which its later rounds took out 19, and none after detailed routing. At the
+end the eight lockup latches sit about 15 ps ahead of the earliest flop, and
+the flops alone spread over 61.8 ps. The worst setup paths at the end are
+shift paths, into the encoder's tails (+11.1 ps) and between the slices'
+lockup latches (+20.5 ps). The flow's power report uses default activities,
+and the gate copies add clock toggling.
+
+Checks on the final layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/reduce_top.toml --only slack,clocks,electrical -j 4``
+ran on the final layout and gave SIGNOFF PARTIAL with all three passed::
+
+    PASS  electrical   13 of 13 items passed, 154 s
+    PASS  slack        36 of 36 items passed, 154 s
+    PASS  clocks       16 of 16 items passed, 325 s
+    figures: period_ns=1 setup_slack_ns=0.021409 hold_slack_ns=0.01397
+
+- Setup at SS is +21.4 ps, on the shift path from ``u_slice3/scan_out[2]``
+  into the first flop of an encoder tail, which the slice delay shortens.
+  Hold at FF is +14.0 ps.
+- The worst slew of the whole layout at SS is 0.263 ns at a data buffer, so
+  no pin of the ``scan_en`` tree reads more. The clock pins read at most
+  31.6 ps at TT, and the port registers lie within 26.4 ps of the mean.
+- The scan shift simulation of the top (``make scan-shift-reduce_top``)
+  passed on all nine chains with the new order, each 64 bits through the
+  front end, the four slices and the encoder.
+
+What failed on the way
+~~~~~~~~~~~~~~~~~~~~~~
+
+- Placement regions. We kept each drain input's eight entries in a box of
+  its own in the east region. Split above and below the SRAMs, placement
+  read -57.7 ps, and with all four boxes north of them -261.7 ps, on the
+  path from the write side's grant through the 4:1 selection, which then
+  had to gather every bit from four boxes. The entries' placement by bit
+  serves that path, so the gates were copied instead.
+- ``clock_tree_synthesis -clone_clock_gates`` copied no gate.
+- Gate copies in square 40 um bins put registers on both sides of the
+  keep-out behind one gate, and a bin of a few registers that joined the
+  nearest larger one did the same. Either left a subtree up to 680 ps late
+  at the end (117 and 121 ps of spread).
+- Useful skew on the encoder's inputs. Clocking all 4,800 of their
+  registers 40 ps early moved the port budgets' reference register with them
+  and took 518 hold buffers into the front end's ingress pins. The 580 port
+  registers alone failed the global route check (-23.6 ps).
+- A hold margin of 10 ps in place of 15 saved 90 buffers at global route,
+  so the buffers were not a matter of margin.
+- Clock buffers at most 50 um apart made the tree about 120 ps later and
+  took 4,121 hold buffers by global route.
+- Delaying the front end with the slices took 615 hold buffers into its
+  ingress pins after the tree.
+- A chain length set by the placement estimate's hold slack stopped at one
+  buffer and ended with 3,074 hold buffers, because the estimate after the
+  tree reads the drain paths far better than global route does. Chains of
+  six and seven buffers ended with 1,102 and 1,125, losing on the beats into
+  the slices and on the egress outputs what they won on the drains.
+
+Not run or not checked
+~~~~~~~~~~~~~~~~~~~~~~
+
+- The result moves with placement. On the same settings one buffer more or
+  less in a branch of the tree moved the final count between 857 and 1,489
+  across the runs of this pass, and 994 stands 6 under the bound.
+- The spread at the end is 79.2 ps, over 50. Only the spread after the tree
+  was the target.
+- Setup at SS fell from +58.5 to +11.1 ps at the end, on shift paths.
+- No whole sign-off was run. Equivalence, the RTL check, structure,
+  crossings, IR, DRC and LVS were not run on this layout. Sign-off proves
+  clock gates as enables, and the gate copies were not put to it.
+- The partitions were not changed. Their views and layouts are those of the
+  signed-off run.
+- Flat timing across the levels was not run again.

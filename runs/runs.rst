@@ -43,6 +43,15 @@ top, clean sign-off          1432200 sign-off        +61.8   0      +14.0  0    
 hierarchy, flat timing again 1432200 flat timing     +47.1   0      +13.9  -         -     -                 clean checkout
 top, DRC second draw         d76bc4c sign-off (drc)  -       -      -      -         0     -                 clean checkout
 CI on a clean clone          75a0059 CI              -       -      -      -         -     -                 12 passed, 0 failed
+top, tree-order chains       0af1fdc global route    -0.6    -0.6   +15.1  1,177     -     30,868, 4,328     third pass
+top, input regions           0af1fdc detailed place  -57.7   -106.0 -      -         -     19,958, 3,742     third pass (dropped)
+top, gate copies             baa814c GDS             +19.9   0      +16.7  0         0     29,039, 4,193     third pass (2,850)
+top, inputs 40 ps early      baa814c global route    +33.5   0      +15.1  597       -     28,710, 4,206     third pass (dropped)
+top, slices 3 buffers later  c1ac2eb GDS             +43.1   0      +14.9  0         0     27,533, 4,073     third pass (1,553)
+top, slices 5 buffers later  6f42a54 GDS             +35.1   0      +15.2  0         0     26,968, 4,027     third pass (991)
+top, scan_en leaves          d14be74 GDS             +31.0   0      +15.7  0         0     27,993, 4,123     third pass (857)
+top, third pass              6cdb1bc GDS             +11.1   0      +14.8  0         0     27,090, 4,052     third pass (994)
+top, part sign-off           6cdb1bc sign-off (part) +21.4   0      +14.0  0         -     27,090, 4,052     third pass (PARTIAL)
 ============================ ======= =============== ======= ====== ====== ========= ===== ================= ===================
 
 The trial placement rows name the commit whose flow scripts produced them.
@@ -51,3 +60,7 @@ the bench as it stood before the mutant tests were added. A later sign-off
 of the slice was stopped by hand at its start, which emptied its report
 folder, and was run again at commit 4b640f4 with the sharper bench, as was the front end. Both gave SIGNOFF PASS with the same figures. The DRC count of the top
 counts sign-off markers in its power grid, not router markers.
+
+The third pass's rows name the commit nearest to the scripts they ran
+with. The gate-copy row ran with square 40 um bins, and the two dropped rows
+with scripts that were not committed. Their hold buffers stand in brackets.
