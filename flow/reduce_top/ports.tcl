@@ -57,5 +57,5 @@ foreach branch $branches {
 
 source [file join [file dirname [info script]] .. common check_supplies.tcl]
 
-# SCAN ENABLE LEAVES
+# SCAN ENABLE TREE
 source [file join [file dirname [info script]] scan_enable.tcl]
