@@ -45,7 +45,8 @@ export POST_PDN_TCL = $(FLOW_COMMON)/check_supplies.tcl
 # PLACEMENT
 # The stock port buffers go into the port strip west of the front end and
 # beside the encoder. ports.tcl buffers the inputs that the constraints hold
-# by case analysis, which the stock step leaves out.
+# by case analysis, which the stock step leaves out, and builds their trees,
+# which no later repair mends because they are constant in both modes.
 export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_COMMON)/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(level_dir)/ports.tcl
@@ -56,6 +57,12 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_COMMON)/report_placed.tcl
 # insertion delay of their timing views. Only the buffer SRAMs are hung on
 # the register tree.
 export PRE_CTS_TCL = $(level_dir)/cts.tcl
+
+# After the tree the slices' clock pins are delayed, the buffer SRAMs are hung
+# on the register tree by buffers sized to their pins, and the encoder's part
+# of each scan chain is stitched again in the order of the tree, ahead of the
+# common repair step.
+export POST_CTS_TCL = $(level_dir)/cts_post.tcl
 
 # The partitions cover most of the core, so the tree builder would put a
 # double-spaced rule on every level of the tree. In the 12 um channels those
