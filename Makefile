@@ -54,7 +54,7 @@ test: unit bench
 # SIGNOFF_FLAGS to every level's (--release).
 SIGNOFF_JOBS ?= 6
 PARTITION_THREADS := 8
-TOP_THREADS := 10
+TOP_THREADS := 6
 ECO_THREADS := 8
 SIGNOFF_LEVELS := $(LEVELS) reduce_slice_sat reduce_top_sat
 
