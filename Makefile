@@ -2,7 +2,7 @@
 
 SHELL := /bin/bash
 .DELETE_ON_ERROR:
-.PHONY: all test ci unit signoff signoff-partitions model views clean
+.PHONY: all test ci unit signoff signoff-partitions clock-figures model views clean
 
 BUILD ?= build
 THREADS ?= 4
@@ -66,10 +66,18 @@ signoff:
 	$(MAKE) --no-print-directory gds-reduce_top_sat FLOW_THREADS=$(TOP_THREADS)
 	$(MAKE) --no-print-directory signoff-reduce_top_sat SIGNOFF_JOBS=14
 	$(MAKE) -k --no-print-directory scan-shift scan-shift-cases x-check x-check-cases flat-timing check-levels \
-	  scan-shift-sat x-check-sat flat-timing-sat check-slvt-sat
+	  clock-figures scan-shift-sat x-check-sat flat-timing-sat check-slvt-sat
 	$(MAKE) --no-print-directory views FLOW_THREADS=$(TOP_THREADS)
 	@grep -H '^SIGNOFF' $(foreach level,$(SIGNOFF_LEVELS),$(BUILD)/signoff/$(level).log)
 	@! grep -q '^SIGNOFF \(FAIL\|ERROR\)' $(foreach level,$(SIGNOFF_LEVELS),$(BUILD)/signoff/$(level).log)
+
+# The top's hold buffers and scan_en slew at its final stage, and the spread
+# of clock arrival over its own registers after the tree, against their
+# targets
+clock-figures:
+	$(MAKE) --no-print-directory clock-figures-reduce_top FIGURES_STAGE=4_cts FIGURES_MAX_SPREAD_PS=50
+	$(MAKE) --no-print-directory clock-figures-reduce_top FIGURES_STAGE=6_final \
+	  FIGURES_MAX_HOLD_BUFFERS=1000 FIGURES_MAX_SCAN_EN_SLEW_PS=288
 
 layout-%:
 	$(MAKE) --no-print-directory place-$*
