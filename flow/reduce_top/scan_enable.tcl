@@ -29,7 +29,7 @@ set ::enable_nets [list $trunk]
 proc enable_cell {master name location net} {
   set block [ord::get_db_block]
   set cell [odb::dbInst_create $block $master $name]
-  set output [odb::dbNet_create $block $name]
+  set output [odb::dbNet_create $block ${name}_net]
   [$cell findITerm A] connect $net
   [$cell findITerm Y] connect $output
   $cell setLocation {*}$location
@@ -137,7 +137,7 @@ dict for {key members} $bins {
     set group [lrange $members $first [expr {$first + $leaf_pins - 1}]]
     set center [enable_center $group]
     set cell [odb::dbInst_create $block $leaf_master scan_en_leaf_$index]
-    set net [odb::dbNet_create $block scan_en_leaf_$index]
+    set net [odb::dbNet_create $block scan_en_leaf_${index}_net]
     [$cell findITerm Y] connect $net
     foreach member $group {
       [lindex $member 0] connect $net
