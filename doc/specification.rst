@@ -502,6 +502,21 @@ timing model, so the flops on both sides of a partition port see matched
 latency. ``ring_clk`` serves only
 the ring side of the bridge at the south edge.
 
+The encoder's input entries are clock gated, and an entry's registers lie
+along the middle channel. Each gate is therefore copied into every 40 x 20 um
+bin that holds its registers before the tree is built, so that each copy heads
+a short subtree like an ungated leaf. After the tree the encoder's parts of
+the scan chains are stitched again in tree order, so that a shift path does
+not cross between distant subtrees. Each slice's clock pin is driven through
+a chain of five buffers (123 ps at SS, 62 ps at FF), because the encoder's
+drain registers are clocked after the slices' drain outputs launch, and those
+paths have the setup slack to pay for it.
+
+``scan_en`` has a tree of its own, built after placement: each leaf buffer
+drives at most 24 pins in a 30 x 15 um bin, and the branches above split in
+halves down to groups of 12 within 80 um, with repeaters on longer
+connections. Repair leaves the tree alone.
+
 Power grid and IR drop
 ~~~~~~~~~~~~~~~~~~~~~~
 
