@@ -472,3 +472,28 @@ Not run or not checked
 - The partitions were not changed. Their views and layouts are those of the
   signed-off run.
 - Flat timing across the levels was not run again.
+
+Whole sign-off of the third pass
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first whole sign-off of the third pass (commit 81b7c4c, rerun at
+f5c7d3e after the net names below) stopped in two places:
+
+- The netlist reader of sign-off refused the layout, because each of the
+  ``scan_en`` tree's cells and its output net had one name
+  (``scan_en_leaf_0``). The nets now take a ``_net`` suffix, and the layout
+  came out the same.
+- Equivalence and the RTL check then failed on two registers, and the
+  testbench on the netlist with them::
+
+      FAIL  equiv   fail registers: 2 of 6521 registers' next states differ
+                    from the synthesised netlist: u_encoder.u_write.selected_data[26],
+                    u_encoder.u_write.selected_data[38]
+      BENCH FAIL cycle 752: dense result data differs, tag 4 beat 12
+
+  A comparison of the stage netlists by simulation put the change in the
+  tree stage, on the input of one buffer. The restitching of the encoder's
+  chain tails moved the input of the first buffer on the way to each scan
+  output, and on two chains that buffer also fed the write side's data
+  selection. The tail is now cut at the first buffer that serves the scan
+  output alone.

@@ -133,12 +133,20 @@ for {set index 0} {$index < 8} {incr index} {
     set net [[$next findITerm QN] getNet]
   }
 
+  # A buffer whose output also feeds logic stays where it is, so the tail
+  # is cut at the first buffer that serves the scan output alone.
   set port [$block findBTerm "scan_out\[$index\]"]
   set end $port
   set net [$port getNet]
+  set alone 1
   while {[set driver [order_driver $net]] ne "" && [order_is_buffer [$driver getInst]]} {
-    set end [[$driver getInst] findITerm A]
-    set net [$end getNet]
+    if {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]] > 1} {
+      set alone 0
+    }
+    if {$alone} {
+      set end [[$driver getInst] findITerm A]
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
   }
   if {![llength $flops] || $net ne [[[lindex $flops end] findITerm QN] getNet]} {
     utl::error FLW 180 "Chain $index: the tail through the encoder does not reach scan_out\[$index\]."
