@@ -476,8 +476,8 @@ Not run or not checked
 Whole sign-off of the third pass
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The first whole sign-off of the third pass (commit 81b7c4c, rerun at
-f5c7d3e after the net names below) stopped in two places:
+The first whole sign-offs of the third pass (commit 81b7c4c, and 46cfa2c
+after the net names below) stopped in two places:
 
 - The netlist reader of sign-off refused the layout, because each of the
   ``scan_en`` tree's cells and its output net had one name
