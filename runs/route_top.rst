@@ -497,3 +497,15 @@ after the net names below) stopped in two places:
   output, and on two chains that buffer also fed the write side's data
   selection. The tail is now cut at the first buffer that serves the scan
   output alone.
+
+With the tails cut at their own buffers the layout is correct, and its
+figures moved as placement-sensitive ones do: setup at SS +34.2 ps, hold at
+FF +14.2 ps, and 1,062 hold buffers at the end (269 after the tree), 62 over
+the bound. A hold margin of 10 ps for the top's own repair, tried on the
+grounds that its paths read within 1 ps from estimate to sign-off, gave
+1,096 and was dropped. The 1,062 buffers sit mostly on the encoder's drain
+inputs from the slices (196, on ``port_data`` and ``port_tag``), behind the
+egress outputs and skid buffer (296), on the front end's ingress pins (105)
+and on scan inputs of the encoder's entries (83), so no single path class
+remains that one change would clear. The count stays a miss against its
+bound, listed in ``signoff/pending`` with this figure.

@@ -48,32 +48,32 @@ reduce_slice_sat,wire_length_um,151979
 reduce_top,bench_dense_elements_per_cycle,15.59
 reduce_top,bench_steady_end_ns,3123
 reduce_top,bench_steady_start_ns,759
-reduce_top,cell_area_um2,4640.35
+reduce_top,cell_area_um2,3851.73
 reduce_top,core_area_um2,82448.2
 reduce_top,die_area_um2,85102.9
 reduce_top,excepted_endpoints,372
 reduce_top,exceptions,16
-reduce_top,hold_slack_ns,0.014027
+reduce_top,hold_slack_ns,0.011697
 reduce_top,max_delays_ns,1
 reduce_top,period_ns,1
-reduce_top,power_mw,307.943
-reduce_top,setup_slack_ns,0.061767
+reduce_top,power_mw,309.145
+reduce_top,setup_slack_ns,0.040301
 reduce_top,synth_cells,13404
-reduce_top,timed_endpoints,28745
-reduce_top,wire_length_um,407751
+reduce_top,timed_endpoints,29691
+reduce_top,wire_length_um,389136
 reduce_top_sat,bench_dense_elements_per_cycle,15.59
 reduce_top_sat,bench_steady_end_ns,3123
 reduce_top_sat,bench_steady_start_ns,759
-reduce_top_sat,cell_area_um2,4640.35
+reduce_top_sat,cell_area_um2,3851.73
 reduce_top_sat,core_area_um2,82448.2
 reduce_top_sat,die_area_um2,85102.9
 reduce_top_sat,excepted_endpoints,372
 reduce_top_sat,exceptions,16
-reduce_top_sat,hold_slack_ns,0.014027
+reduce_top_sat,hold_slack_ns,0.011697
 reduce_top_sat,max_delays_ns,1
 reduce_top_sat,period_ns,1
-reduce_top_sat,power_mw,307.998
-reduce_top_sat,setup_slack_ns,0.061787
+reduce_top_sat,power_mw,309.2
+reduce_top_sat,setup_slack_ns,0.040291
 reduce_top_sat,synth_cells,13404
-reduce_top_sat,timed_endpoints,28745
-reduce_top_sat,wire_length_um,407751
+reduce_top_sat,timed_endpoints,29691
+reduce_top_sat,wire_length_um,389136
