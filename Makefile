@@ -66,10 +66,13 @@ signoff:
 	$(MAKE) --no-print-directory gds-reduce_top_sat FLOW_THREADS=$(TOP_THREADS)
 	$(MAKE) --no-print-directory signoff-reduce_top_sat SIGNOFF_JOBS=14
 	$(MAKE) -k --no-print-directory scan-shift scan-shift-cases x-check x-check-cases flat-timing check-levels \
-	  clock-figures scan-shift-sat x-check-sat flat-timing-sat check-slvt-sat
+	  clock-figures scan-shift-sat x-check-sat flat-timing-sat check-slvt-sat > $(BUILD)/signoff/scripts.log 2>&1; \
+	  echo $$? > $(BUILD)/signoff/scripts.status; grep -E '^(PASS|FAIL) |passed, ' $(BUILD)/signoff/scripts.log
 	$(MAKE) --no-print-directory views FLOW_THREADS=$(TOP_THREADS)
 	@grep -H '^SIGNOFF' $(foreach level,$(SIGNOFF_LEVELS),$(BUILD)/signoff/$(level).log)
+	@test "$$(cat $(BUILD)/signoff/scripts.status)" = 0 || echo "the project's own checks failed (build/signoff/scripts.log)"
 	@! grep -q '^SIGNOFF \(FAIL\|ERROR\)' $(foreach level,$(SIGNOFF_LEVELS),$(BUILD)/signoff/$(level).log)
+	@test "$$(cat $(BUILD)/signoff/scripts.status)" = 0
 
 # The top's hold buffers and scan_en slew at its final stage, and the spread
 # of clock arrival over its own registers after the tree, against their
