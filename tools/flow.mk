@@ -45,12 +45,14 @@ $(FLOW_BUILD)/%/constraints_func.rpt $(FLOW_BUILD)/%/constraints_shift.rpt: $(FL
 # The stock flow runs with laypnr in place of openroad and takes the netlist
 # above as its synthesis result. The netlist and SDC are handed over by these
 # rules, and ORFS is told (-o) not to rebuild them, or every call would redo
-# every stage.
+# every stage. ORFS runs its stages one at a time (-j1), also under a make
+# that lays out two levels side by side, since its goals depend on each
+# other's files.
 FLOW_WORK = $(abspath $(FLOW_BUILD)/$(1))
 FLOW_RESULTS = $(FLOW_BUILD)/$(1)/results/asap7/$(1)/base
 FLOW_LOGS = $(FLOW_BUILD)/$(1)/logs/asap7/$(1)/base
 FLOW_REPORTS = $(FLOW_BUILD)/$(1)/reports/asap7/$(1)/base
-FLOW_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+FLOW_ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath flow/$(1)/config.mk) \
   WORK_HOME=$(call FLOW_WORK,$(1)) \
   OPENROAD_EXE=$(LAYPNR) \
