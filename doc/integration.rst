@@ -65,24 +65,26 @@ clock pin and to the top's own registers. The top balances its tree against
 the partitions' insertion delays from their timing views.
 
 The mean insertion delay from each clock pin to the registers it reaches, at
-the two sign-off corners:
+the two sign-off corners, on the top's layout of commit 34c5436:
 
-========================== ====================== ========= ========= ===================
+========================== ====================== ========= ========= =====================
 Clock and registers        Frequency, func, shift SS (ps)   FF (ps)   Detail at SS (ps)
-========================== ====================== ========= ========= ===================
-``core_clk``, top's own    1.0 GHz, 100 MHz       470       267       444 to 521
-``core_clk``, slices       1.0 GHz, 100 MHz       about 427 about 244 pins at 204 to 205
-``core_clk``, front end    1.0 GHz, 100 MHz       about 456 about 267 pin at 251
-``ring_clk``, top's own    100 MHz, 100 MHz       87        50        85 to 88
-========================== ====================== ========= ========= ===================
+========================== ====================== ========= ========= =====================
+``core_clk``, top's own    1.0 GHz, 100 MHz       about 655 about 385 616 to 681
+``core_clk``, slices       1.0 GHz, 100 MHz       about 674 about 390 pins at 450 to 453
+``core_clk``, front end    1.0 GHz, 100 MHz       about 587 about 354 pin at 382
+``ring_clk``, top's own    100 MHz, 100 MHz       about 93  about 50  91 to 93
+========================== ====================== ========= ========= =====================
 
-The top's figures are the sign-off's mean over its 6,420 ``core_clk`` and 109
-``ring_clk`` registers. A partition's figure is the arrival at its clock pin,
-read from the top's sign-off database and SPEF under the ``func`` SDC as the
-mean of early and late, plus the mean insertion delay behind that pin from
-the partition's own sign-off (slice 222 ps at SS and 121 ps at FF, front end
-205 ps and 118 ps). The Liberty models count from the clock pin and carry
-these delays in their arcs.
+The top's figures are means over its own registers from a timing session on
+the final netlist and SPEF, and the detail is the spread that ``make
+clock-figures`` reports. A partition's figure is the arrival at its clock
+pin, as the mean of early and late, plus the mean insertion delay behind
+that pin from the partition's own sign-off (slice 222 ps at SS and 121 ps at
+FF, front end 205 ps and 118 ps). Each slice pin is reached through a chain
+of five buffers (123 ps at SS, 62 ps at FF), which holds the slices' drain
+outputs back against the encoder's registers. The Liberty models count from
+the clock pin and carry these delays in their arcs.
 
 Resets
 ------
@@ -292,18 +294,18 @@ Each weak point below comes with the check that chip integration should make.
   under them is in no SPEF. Chip integration should extract the engine with
   the slices' wiring in place and time the coupling on those buses with an
   SI-aware timer, at SS for setup and at FF for hold and glitches. The top's
-  worst slacks are +61.8 ps of setup at SS and +14.0 ps of hold at FF.
+  worst slacks are +40.3 ps of setup at SS and +11.7 ps of hold at FF.
 - **SRAM views are typical only.** The SRAMs are timed from typical views
   with a 10% derate at SS and FF, and their power comes from the same
   typical views, so every timing path through an SRAM, the power and the IR
   drop above are estimates. With the chip's own SRAM views, the engine should be
   timed again at both corners and its IR analysis run again.
-- **Hold buffers at the top.** About 12,800 of the top's 31,314 cells are
-  hold buffers (clean sign-off run of commit 1432200, on the layout of the
-  top's second routing at commit fe32240, which placed 12,847). They come
-  from the skew between the encoder's gated clock subtrees. They meet hold at
-  FF in the sign-off, and the chip's SI-aware hold analysis should include
-  them.
+- **Hold buffers at the top.** 1,062 of the top's 20,062 cells are hold
+  buffers (``make clock-figures`` on the layout of commit 34c5436), against
+  a target of 1,000. They sit on the encoder's drain inputs, behind the
+  egress outputs, on the front end's ingress pins and on scan inputs of the
+  encoder. Hold at FF is +11.7 ps at the top. The chip's SI-aware hold
+  analysis should include them.
 - **Surviving mutants.** Eight mutants survive the sign-off's draw: two at
   the top, five in the slice and one in the front end (run record "Mutants
   at every level"). Each was run by hand, and none changed the top's outputs
@@ -311,7 +313,13 @@ Each weak point below comes with the check that chip integration should make.
   include a ring read cut by a core reset and ring writes and error frames
   read back, which are the cases the top's and the front end's survivors
   touch.
-- **Slew on** ``scan_en``. At SS the ``scan_en`` tree reaches an encoder
-  clock gate with 319.6 ps of slew against the 320 ps limit, with the pin
-  driven by a ``BUFx4_ASAP7_75t_L``. The chip must drive ``scan_en`` at
-  least as strongly.
+- **Drive of** ``scan_en``. The top's ``scan_en`` tree is built after
+  placement and reaches its slowest pin with 218.4 ps of slew at SS against
+  the 320 ps limit, from the port buffer (``BUFx4_ASAP7_75t_R``) that the
+  pin drives. The chip must drive the ``scan_en`` pin at least as strongly
+  as the port budget's ``BUFx4_ASAP7_75t_L``.
+- **Front end's starting utilization.** On the specification's one basis
+  (synthesized standard cells plus macro outlines over the core area) the
+  front end starts at 46.5% against its 52% target, so its outline is about
+  970 um2 larger than the target calls for (specification, Sizes). The
+  outline is frozen and the top's floorplan follows it.

@@ -44,8 +44,11 @@ top (own)     13,404 cells, 2,644.7  17,461 cells, 3,533.3  31,314 cells, 4,640.
 
 The top's macro area holds the five partitions and the two buffer SRAMs.
 All levels together place 121,543 cells (four slices, the front end and the
-top's own) and finish with 151,069, of which about 5,000 at the top are hold
-buffers.
+top's own) and finished with 151,069 in the layout of the freeze. The top's
+third routing pass (routing record of the top) took the top's own cells from
+31,314 to 20,062 at the end, of which 1,062 are hold buffers, counted by
+``make clock-figures`` on the layout that the release run of commit 34c5436
+builds.
 
 The outline that follows
 ------------------------
