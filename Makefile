@@ -89,7 +89,8 @@ layout-%:
 signoff-partitions:
 	$(MAKE) --no-print-directory signoff-reduce_slice
 	$(MAKE) --no-print-directory signoff-reduce_frontend
-	$(MAKE) --no-print-directory eco-reduce_slice views-reduce_slice_sat FLOW_THREADS=$(ECO_THREADS)
+	$(MAKE) --no-print-directory eco-reduce_slice FLOW_THREADS=$(ECO_THREADS)
+	$(MAKE) --no-print-directory views-reduce_slice_sat FLOW_THREADS=$(ECO_THREADS)
 	$(MAKE) --no-print-directory signoff-reduce_slice_sat
 
 # A FAIL is kept in the level's log and judged at the end of the target above.
