@@ -65,7 +65,7 @@ clock pin and to the top's own registers. The top balances its tree against
 the partitions' insertion delays from their timing views.
 
 The mean insertion delay from each clock pin to the registers it reaches, at
-the two sign-off corners, on the top's layout of commit 34c5436:
+the two sign-off corners, on the top's layout of commit c3ffae2:
 
 ========================== ====================== ========= ========= =====================
 Clock and registers        Frequency, func, shift SS (ps)   FF (ps)   Detail at SS (ps)
@@ -301,7 +301,7 @@ Each weak point below comes with the check that chip integration should make.
   drop above are estimates. With the chip's own SRAM views, the engine should be
   timed again at both corners and its IR analysis run again.
 - **Hold buffers at the top.** 1,062 of the top's 20,062 cells are hold
-  buffers (``make clock-figures`` on the layout of commit 34c5436), against
+  buffers (``make clock-figures`` on the layout of commit c3ffae2), against
   a target of 1,000. They sit on the encoder's drain inputs, behind the
   egress outputs, on the front end's ingress pins and on scan inputs of the
   encoder. Hold at FF is +11.7 ps at the top. The chip's SI-aware hold

@@ -509,3 +509,8 @@ egress outputs and skid buffer (296), on the front end's ingress pins (105)
 and on scan inputs of the encoder's entries (83), so no single path class
 remains that one change would clear. The count stays a miss against its
 bound, listed in ``signoff/pending`` with this figure.
+
+In the release run of commit c3ffae2 the top signed off at +40.3 ps of
+setup at SS and +11.7 ps of hold at FF, with 309.1 mW on the workload and
+2.33% (VDD) and 2.10% (VSS) of static IR drop, against +61.8 ps, +14.0 ps,
+307.9 mW, 2.33% and 2.10% before this pass (run record "Release 1.0").

@@ -47,7 +47,7 @@ All levels together place 121,543 cells (four slices, the front end and the
 top's own) and finished with 151,069 in the layout of the freeze. The top's
 third routing pass (routing record of the top) took the top's own cells from
 31,314 to 20,062 at the end, of which 1,062 are hold buffers, counted by
-``make clock-figures`` on the layout that the release run of commit 34c5436
+``make clock-figures`` on the layout that the release run of commit c3ffae2
 builds.
 
 The outline that follows

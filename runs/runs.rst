@@ -57,6 +57,11 @@ top, slices 5 buffers later  6f42a54 GDS             +35.1   0      +15.2  0    
 top, scan_en leaves          d14be74 GDS             +31.0   0      +15.7  0         0     27,993, 4,123     third pass (857)
 top, third pass              6cdb1bc GDS             +11.1   0      +14.8  0         0     27,090, 4,052     third pass (994)
 top, part sign-off           6cdb1bc sign-off (part) +21.4   0      +14.0  0         -     27,090, 4,052     third pass (PARTIAL)
+top, third pass, sign-off    46cfa2c sign-off        -       -      -      -         -     -                 equiv FAIL, 2 registers
+top, tails at own buffers    dbc2104 GDS             +34.2   0      +14.2  0         0     20,062, 3,852     third pass (1,062)
+top, hold margin 10 ps       dbc2104 GDS             +27.9   0      +13.3  0         0     -                 third pass (1,096, dropped)
+CI on a clean clone          d7c89cb CI              -       -      -      -         -     -                 14 passed, 0 failed
+release, every level         c3ffae2 sign-off        +16.0   0      +11.7  0         0     -                 release 1.0, 5 PASS
 ============================ ======= =============== ======= ====== ====== ========= ===== ================= ===================
 
 The trial placement rows name the commit whose flow scripts produced them.
