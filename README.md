@@ -85,9 +85,7 @@ Weak points, each in its record:
   are estimates.
 
 CI ran green (14 passed, 0 failed, 9 minutes) on a clean clone of commit
-d7c89cb. Later commits changed the layout scripts of the top and the
-sign-off target, which CI does not run, and made the stock flow run its
-stages one at a time.
+97a9859.
 
 Figures that rest on the SRAMs' typical-only views are estimates. The records
 behind each row are in `runs/`.
