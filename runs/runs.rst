@@ -61,6 +61,8 @@ top, third pass, sign-off    46cfa2c sign-off        -       -      -      -    
 top, tails at own buffers    dbc2104 GDS             +34.2   0      +14.2  0         0     20,062, 3,852     third pass (1,062)
 top, hold margin 10 ps       dbc2104 GDS             +27.9   0      +13.3  0         0     -                 third pass (1,096, dropped)
 CI on a clean clone          d7c89cb CI              -       -      -      -         -     -                 14 passed, 0 failed
+release, first start         e2d81e7 floorplan       -       -      -      -         -     -                 release 1.0 (stopped)
+release, second start        34c5436 sign-off        -       -      -      -         -     -                 release 1.0 (stopped)
 release, every level         c3ffae2 sign-off        +16.0   0      +11.7  0         0     -                 release 1.0, 5 PASS
 CI on a clean clone          97a9859 CI              -       -      -      -         -     -                 14 passed, 0 failed
 ============================ ======= =============== ======= ====== ====== ========= ===== ================= ===================

@@ -43,9 +43,9 @@ at commit 681131e, and the saturating revision's change is the patch in
 | Mutants caught | 26 of 30, 14 of 20 control | top 28 and 20, slice 27 and 18, front end 30 and 19 | slice 27 and 18 | c3ffae2, release run |
 | Cells, all levels | about 125,000 | 110,400 synthesized, 121,537 placed, 139,817 routed | 140,445 routed | c3ffae2, release run and level areas |
 | Outline (die area) | slice 11,240, front end 9,600, top 85,300 um2 | 11,218, 9,582 and 85,103 um2 | the same | c3ffae2, release run goals |
-| Utilization at start, on one basis | slice 48%, front end 52% | 48.0% and 46.5% (front end under its target) | the same | specification, Sizes |
+| Utilization at start, on one basis | slice 48%, front end 52% | 48.0% and 46.5% (front end under its target) | the same | c3ffae2, synthesis of the release run; specification, Sizes |
 | SLVT share | at most 25% | slice 4.3%, front end 2.1%, top 1.6% (placed) | slice 2.6% (final) | c3ffae2, SLVT checks |
-| Top channels | at most 12 um | 12.000 um widest | the same | floorplan check |
+| Top channels | at most 12 um | 12.000 um widest | the same | c3ffae2, floorplan check in the release run |
 | Static IR drop | 0.5% a partition, 2.5% the top | slice 0.35%, front end 0.38%, top 2.33% (VDD) and 2.10% (VSS) | top 2.33% and 2.10% | c3ffae2, release run |
 | Router and DRC | no violation | 0 router violations, DRC passed at every level (sampled windows) | the same | c3ffae2, release run |
 | Saturation ECO | at most 300 cells a slice, added or moved | none | 157 added, 0 moved, loop still 7 cycles | c3ffae2, `eco_cells` goal |
