@@ -30,4 +30,4 @@ uncertainty_ns = [0.008, 0.030]
 
 [[goal]]
 figure = "die_area_um2"
-max = 9600.0                   # outline at freeze, 52.0 x 184.3 um from 52% starting utilization
+max = 8650.0                   # 52% starting utilization on the specification's basis, about 46.7 x 184.3 um

@@ -16,10 +16,11 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x34.lib
 
 # FLOORPLAN
 # The block is as tall as the slice array, two slices of about 86.1 um and the
-# 12 um channel. The synthesized 4,288 um2 and 518 um2 more for the scan flops
-# fill a 50.49 x 183.18 um core to 52%.
-export DIE_AREA = 0 0 52.002 184.26
-export CORE_AREA = 0.756 0.54 51.246 183.72
+# 12 um channel. On the specification's basis (Floorplan, Sizes) its
+# synthesized cells (3,549.7 um2) and macro outlines (750.1 um2) fill the
+# 45.198 x 183.06 um core of 837 sites and 678 rows to 52.0%.
+export DIE_AREA = 0 0 46.710 184.26
+export CORE_AREA = 0.756 0.54 45.954 183.72
 export POST_FLOORPLAN_TCL = $(level_dir)/floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(level_dir)/macros.tcl
 export MACRO_ROWS_HALO_X = 1
@@ -33,7 +34,7 @@ export PDN_TCL = $(level_dir)/grid.tcl
 export POST_PDN_TCL = $(FLOW_COMMON)/check_supplies.tcl
 
 # PLACEMENT
-export PLACE_DENSITY = 0.62
+export PLACE_DENSITY = 0.70
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_COMMON)/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_COMMON)/check_supplies.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_COMMON)/report_placed.tcl
