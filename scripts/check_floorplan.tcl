@@ -25,25 +25,25 @@ proc um {value} {
 }
 
 # TARGETS
-# Utilization is taken on the placed design, cells, taps and macros over the
-# core, as sign-off counts it. Each outline is sized to its target on the
-# scan netlist, and placement then adds port buffers, repair buffers and taps,
-# so the placed figure may lie 2 points under and 6 points over the target.
+# Utilization is the starting figure on the specification's basis (Floorplan,
+# Sizes): the standard-cell area of the synthesized netlist, plus the
+# macros' outline area, over the core area that the rows span. It must lie
+# within one point of the level's target.
 set targets [dict create \
   reduce_slice {utilization 48.0 top_layer M5 supply_layer M5 pins {north *}} \
   reduce_frontend {utilization 52.0 top_layer M6 supply_layer M6 pins {west ingress* east beat* east release*}} \
   reduce_top {top_layer M7 supply_layer M9 pins {west ingress* east egress* south ring_* south core_clk south ring_clk south core_rst_n south ring_rst_n south scan_*}}]
-set utilization_below 2.0
-set utilization_above 6.0
+set utilization_band 1.0
 set channel_limit 12.0
 set keep_out_size 25.0
 set slice_corner 6.5
 
 # INPUTS
 # CHECK_LEVEL, CHECK_DEF and CHECK_CONFIG name the level, its placed DEF and
-# its config.mk, and CHECK_LEFS adds the partitions' views for the top. An
-# input that cannot be read ends the check with exit status 2, a failed item
-# with 1.
+# its config.mk, CHECK_SYNTH the synthesis report of a level with a
+# utilization target, and CHECK_LEFS adds the partitions' views for the top.
+# An input that cannot be read ends the check with exit status 2, a failed
+# item with 1.
 set level $env(CHECK_LEVEL)
 if {![dict exists $targets $level]} {
   puts "cannot check level $level"
@@ -61,9 +61,26 @@ foreach macro {fakeram_256x64 fakeregfile_128x64 fakeram7_256x34} {
 if {[info exists env(CHECK_LEFS)]} {
   lappend lefs {*}$env(CHECK_LEFS)
 }
-foreach file [concat $lefs [list $env(CHECK_DEF) $env(CHECK_CONFIG)]] {
+set inputs [list $env(CHECK_DEF) $env(CHECK_CONFIG)]
+if {[dict exists $target utilization]} {
+  if {![info exists env(CHECK_SYNTH)]} {
+    puts "cannot read the synthesis report: CHECK_SYNTH is not set"
+    exit 2
+  }
+  lappend inputs $env(CHECK_SYNTH)
+}
+foreach file [concat $lefs $inputs] {
   if {![file readable $file]} {
     puts "cannot read $file"
+    exit 2
+  }
+}
+if {[dict exists $target utilization]} {
+  set in [open $env(CHECK_SYNTH)]
+  set report [read $in]
+  close $in
+  if {![regexp -line {^cell area um2\s+([0-9.]+)\s*$} $report -> synthesized_area]} {
+    puts "cannot read the cell area from $env(CHECK_SYNTH)"
     exit 2
   }
 }
@@ -97,20 +114,33 @@ set core [$block getCoreArea]
 
 # UTILIZATION
 if {[dict exists $target utilization]} {
-  set used 0.0
+  set macro_area 0.0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[regexp {^(FILLER|DECAP)} [$master getName]]} {
-      continue
+    if {[$master isBlock]} {
+      set macro_area [expr {$macro_area + [um [$master getWidth]] * [um [$master getHeight]]}]
     }
-    set used [expr {$used + [um [$master getWidth]] * [um [$master getHeight]]}]
   }
-  set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
-  set utilization [expr {$core_area > 0 ? 100.0 * $used / $core_area : 0.0}]
-  set goal [dict get $target utilization]
-  item utilization [expr {$utilization >= $goal - $utilization_below && $utilization <= $goal + $utilization_above}] \
-    [format "%.1f%% placed, target %.0f%% (%.0f to %.0f)" $utilization $goal \
-      [expr {$goal - $utilization_below}] [expr {$goal + $utilization_above}]]
+  set rows [$block getRows]
+  if {[llength $rows] == 0} {
+    item utilization 0 "no rows, so no core area"
+  } else {
+    set box [[lindex $rows 0] getBBox]
+    set x1 [$box xMin]; set y1 [$box yMin]; set x2 [$box xMax]; set y2 [$box yMax]
+    foreach row $rows {
+      set box [$row getBBox]
+      set x1 [expr {min($x1, [$box xMin])}]
+      set y1 [expr {min($y1, [$box yMin])}]
+      set x2 [expr {max($x2, [$box xMax])}]
+      set y2 [expr {max($y2, [$box yMax])}]
+    }
+    set core_area [expr {[um [expr {$x2 - $x1}]] * [um [expr {$y2 - $y1}]]}]
+    set utilization [expr {100.0 * ($synthesized_area + $macro_area) / $core_area}]
+    set goal [dict get $target utilization]
+    item utilization [expr {abs($utilization - $goal) <= $utilization_band}] \
+      [format "%.1f%% starting, (%.1f + %.1f) / %.1f um2, target %.0f%% (%.0f to %.0f)" $utilization \
+        $synthesized_area $macro_area $core_area $goal [expr {$goal - $utilization_band}] [expr {$goal + $utilization_band}]]
+  }
 }
 
 # PIN SIDES

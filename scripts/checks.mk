@@ -16,6 +16,7 @@ define CHECK_RULES
 check-floorplan-$(1): $(CHECK_BUILD)/$(1)/placed.def
 	@mkdir -p $(CHECK_LOGS)
 	@CHECK_LEVEL=$(1) CHECK_DEF=$$< CHECK_CONFIG=flow/$(1)/config.mk CHECK_LEFS="$(call CHECK_LEFS_OF,$(1))" \
+	  CHECK_SYNTH=$(CHECK_BUILD)/$(1)/synth_report.txt \
 	  openroad -no_init -exit scripts/check_floorplan.tcl > $(CHECK_LOGS)/floorplan_$(1).log 2>&1; \
 	  status=$$$$?; $(CHECK_LINES) $(CHECK_LOGS)/floorplan_$(1).log; exit $$$$status
 
@@ -29,8 +30,12 @@ $(foreach level,reduce_slice reduce_frontend reduce_top,$(eval $(call CHECK_RULE
 
 check-levels: $(foreach level,reduce_slice reduce_frontend reduce_top,check-floorplan-$(level) check-slvt-$(level))
 
-# case file, check, level, config, item that must fail
+# case file, check, level, config, item that must fail. Every case reads the
+# synthesis report of tests/cases; check_utilization.def is the release 1.0
+# front end's outline, rows and macros, whose synthesized cells and macros
+# filled its core to 46.5% against the 52% target.
 CHECK_CASES := \
+  check_utilization.def:check_floorplan:reduce_frontend:flow/reduce_frontend/config.mk:utilization \
   check_pin_side.def:check_floorplan:reduce_frontend:flow/reduce_frontend/config.mk:pins_ingress* \
   check_pin_side.def:check_floorplan:reduce_frontend:tests/cases/check_routing_layer.mk:routing_layer_setting \
   check_scan_chain.def:check_floorplan:reduce_frontend:flow/reduce_frontend/config.mk:scan_chain_0 \
@@ -42,7 +47,7 @@ check-cases:
 	for case in $(CHECK_CASES); do \
 	  IFS=: read -r file check level config item <<< "$$case"; \
 	  item=$${item//_/ }; log=$(CHECK_LOGS)/case_$${file%.*}_$$(basename $$config .mk).log; \
-	  CHECK_LEVEL=$$level CHECK_DEF=tests/cases/$$file CHECK_CONFIG=$$config \
+	  CHECK_LEVEL=$$level CHECK_DEF=tests/cases/$$file CHECK_CONFIG=$$config CHECK_SYNTH=tests/cases/check_utilization_synth.txt \
 	    openroad -no_init -exit scripts/$$check.tcl > $$log 2>&1; status=$$?; \
 	  if [ $$status -eq 1 ] && grep -qF "FAIL  $$item " $$log; then \
 	    passed=$$((passed + 1)); echo "PASS  $$file with $$config fails on $$item"; \
