@@ -198,9 +198,12 @@ level-areas:
 	done
 
 # TOP OUTLINE
-$(FLOW_BUILD)/reduce_top/outline.mk: $(TOP_VIEWS) flow/reduce_top/outline.tcl
+# The partitions' views, the buffer SRAM's LEF and the top's synthesis report
+# give the sizes it follows from.
+$(FLOW_BUILD)/reduce_top/outline.mk: $(TOP_VIEWS) $(FLOW_BUILD)/reduce_top/synth.v flow/reduce_top/outline.tcl
 	mkdir -p $(@D)
-	tclsh flow/reduce_top/outline.tcl $(TOP_VIEWS) $@
+	tclsh flow/reduce_top/outline.tcl $(TOP_VIEWS) $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef \
+	  $(FLOW_BUILD)/reduce_top/synth_report.txt $@
 
 # EARLY IR
 # The top grid on the placed top, loaded with the specification's SRAM powers
