@@ -15,8 +15,9 @@ and a top level (``reduce_top``), about 125,000 placed cells and 28 SRAMs.
 
 What is seen at the pins and registers is given in the interface
 specification, which this note does not repeat. The RTL is frozen at commit
-681131e. The sizes below were planned from the cell estimates, and the
-outline was then fixed from the synthesized areas at freeze. Every figure
+681131e. The sizes below were planned from the cell estimates, the outline
+was then fixed from the synthesized areas at freeze, and release 1.1 drew the
+front end and the top again on one basis (Floorplan, Sizes). Every figure
 that rests on the typical-only SRAM views is an estimate.
 
 Partitions and units
@@ -378,70 +379,108 @@ um2) and its two buffer SRAMs (1,404 um2) fill about 31% of the east region.
 
 The first synthesis came out larger than the estimates for the front end
 and the top's own logic, and smaller for the slice. At RTL freeze the
-outlines follow from the synthesized areas:
+outlines followed from the synthesized areas, and release 1.1 drew the front
+end and the top again on one basis:
 
-================ =================== =========================================
-Level            Die (um)            Basis
-================ =================== =========================================
-slice            130.2 x 86.1        18,688 cells at 48%, 126:83 shape
-front end        52.0 x 184.3        22,304 cells and scan flops at 52%,
-                                     height of the array
-top              412.6 x 206.3       2:1 around the partitions' views
-================ =================== =========================================
+================ =================== =================== ==========================================
+Level            Release 1.0 (um)    Release 1.1 (um)    Basis in release 1.1
+================ =================== =================== ==========================================
+slice            130.2 x 86.1        130.2 x 86.1        18,688 cells at 48%, 126:83 shape
+front end        52.0 x 184.3        46.7 x 184.3        synthesized cells and macros at 52%,
+                                                         height of the array
+top              412.6 x 206.3       394.2 x 197.1       2:1 around the partitions, channels,
+                                                         south strip and east region (below)
+================ =================== =================== ==========================================
 
-The two partitions were sized on different bases. The slice's core holds its
-synthesized netlist and its macros at 48%, while the front end's holds its
-netlist with 518 um2 added for the scan flops at 52%. The outlines stay as
-frozen, and we state the starting utilization of both on the usual basis,
-which is the standard-cell area of the synthesized netlist plus the macros'
-outline area, over the core area. The cell areas are from the synthesis
-reports of the clean sign-off run of commit 1432200, and the core areas from
-the rows of its final DEF.
+Starting utilization is taken on the usual basis: the standard-cell area of
+the synthesized netlist plus the macros' outline area, over the core area
+that the rows span. The cell areas are from the synthesis reports, which do
+not change with the outline, and the core areas from the rows of the layout.
 
 ========= ========== =========== ========= ========================== ====== ======
 Level     Cells um2  Macros um2  Sum um2   Core um2                   Start  Target
 ========= ========== =========== ========= ========================== ====== ======
 slice     2,744.8    2,528.1     5,272.9   129.114 x 85.05 = 10,981.1 48.0%  48%
-front end 3,549.7    750.1       4,299.8   50.49 x 183.06 = 9,242.7   46.5%  52%
+front end 3,549.7    750.1       4,299.8   45.198 x 183.06 = 8,273.9  52.0%  52%
 ========= ========== =========== ========= ========================== ====== ======
 
 The macro areas are the outlines of the six slice macros and the two front
 end macros. The synthesis reports give their Liberty areas instead (2,476.7
 and 731.0 um2), which are not used here.
 
-The slice meets its target. The front end misses it, starting at 46.5%
-against 52%, and we carry this as a weak point. At 52% its netlist and
-macros would fill 8,269 um2, so its core is about 970 um2 (12%) larger than
-the target calls for.
+The front end keeps the height of the slice array, 678 rows or 183.06 um of
+core, so its width follows from the area: 4,299.8 / 0.52 / 183.06 = 45.17
+um, rounded up to 837 sites of 0.054 um, 45.198 um. With the 0.756 um margin
+on each side the die is 46.71 x 184.26 um, 8,606.8 um2. In release 1.0 it was
+50.49 um of core and started at 46.5%, 970 um2 more core than the target
+called for. Its pins stay on the same edges at the same heights (a pin plan
+written from the release 1.0 layout), so the top's routes to them keep their
+order, and the slices' pin edges still face theirs.
+
+The top's outline is the smallest 2:1 rectangle that holds, from west to
+east, the 2.16 um margin, the 4.32 um port strip, the front end, a 12 um
+channel, two slices with a 12 um channel between them, a 12 um channel, the
+east region and the margin, and from south to north the margin, the south
+strip, the slice array and the margin:
+
+- Fixed width: 2 x 2.16 + 4.32 + 46.71 + 3 x 12 + 2 x 130.219 = 351.79 um.
+- Height of the array: the front end's 184.26 um (the slices' 2 x 86.144 + 12
+  = 184.29 um, placed 11.95 um apart on their M5 pins).
+- East region: the top's own synthesized cells (2,644.7 um2, the encoder,
+  the ring bridge, the reset synchronizers and the register block) and the
+  two buffer SRAMs' outlines (2 x 16.72 x 42 = 1,404.5 um2) at 50%, 8,098.4
+  um2 over the core height. The SRAMs stand as a facing pair (16.72 + 6.48 +
+  16.72 = 39.92 um) flush with the core's east edge, and the row pieces
+  between them and the slices need 14.04 um to take taps, so the region is at
+  least 41.96 um wide.
+- South strip: at least 20 rows (5.4 um) for the ring bridge, the reset
+  synchronizers (under 100 um2 together in synthesis) and the ring, clock,
+  reset and scan pins.
+
+With the width binding, the east region's width E solves E x ((351.79 + E) /
+2 - 4.32) = 8,098.4, so E = 42.05 um and the height is 196.92 um, rounded up
+to 730 rows: 197.1 um. The die is 394.2 x 197.1 um, 77,696.8 um2, 8.7% under
+release 1.0's 85,103 um2. The east region is 42.41 um wide (42.48 um as
+placed, since the slice columns stand 11.95 um apart) and its content fills
+it to 49.5% on this basis; the south strip is 8.49 um high. With the
+area at 60% the pair's 41.96 um binds instead and gives the same 730 rows, so
+the facing pair in the east region sets the outline: a smaller one would
+need the buffer SRAMs stacked, which the macro placement rule below does not
+allow. The derivation is in the top's outline script, which writes the
+outline from the partitions' views, the buffer SRAM's LEF and the top's
+synthesis report.
 
 Outline
 ~~~~~~~
 
-Coordinates are from the south-west corner of the die, in um, as placed at
-freeze.
+Coordinates are from the south-west corner of the die, in um, as placed in
+release 1.1.
 
 ========================= =============== =============== =============
 Region                    x               y               Orientation
 ========================= =============== =============== =============
-port strip                2.2 to 6.5      2.2 to 204.1
-front end                 6.5 to 58.5     19.8 to 204.0   R0
-``u_slice0`` south-west   70.5 to 200.7   19.8 to 106.0   R0
-``u_slice1`` south-east   212.6 to 342.8  19.8 to 106.0   MY
-``u_slice2`` north-west   70.5 to 200.7   118.0 to 204.1  MX
-``u_slice3`` north-east   212.6 to 342.8  118.0 to 204.1  R180
-east region (encoder)     354.8 to 410.4  2.2 to 204.1
-keep-out                  194.2 to 219.2  99.5 to 124.5
+port strip                2.2 to 6.5      2.2 to 194.9
+front end                 6.5 to 53.2     10.6 to 194.8   R0
+``u_slice0`` south-west   65.2 to 195.4   10.7 to 96.8    R0
+``u_slice1`` south-east   207.3 to 337.6  10.7 to 96.8    MY
+``u_slice2`` north-west   65.2 to 195.4   108.8 to 194.9  MX
+``u_slice3`` north-east   207.3 to 337.6  108.8 to 194.9  R180
+east region (encoder)     349.6 to 392.0  2.2 to 194.9
+buffer SRAMs              352.1 to 392.0  81.8 to 123.8   MY, R0
+keep-out                  188.9 to 213.9  90.3 to 115.3
 ========================= =============== =============== =============
 
 - The ingress pins face the front end's own pins across the port strip,
   which holds the ingress port buffers and their hold buffers.
 - Every channel between partitions is 12 um wide.
 - The slice's pin edge is its own north edge. The four orientations turn every
-  pin edge toward the middle channel (y 106.0 to 118.0).
+  pin edge toward the middle channel (y 96.8 to 108.8).
 - The keep-out is a 25 um square centred on the crossing of the slice array's
-  two channels at (206.7, 112.0), within 0.4 um of the die centre. It holds
-  the chip's thermal and process monitor, and nothing of the engine lies in it
-  below M8.
+  two channels at (201.4, 102.8). The die centre is (197.1, 98.55), so the
+  keep-out lies 4.27 um east and 4.25 um north of it. (In release 1.0 it lay
+  at (206.7, 112.0), 0.4 um east and 8.85 um north of that die's centre.) It
+  holds the chip's thermal and process monitor, and nothing of the engine
+  lies in it below M8.
 - The keep-out reaches (25 - 12) / 2 = 6.5 um into each slice. Every slice
   therefore leaves its own north-east corner (its inner corner in all four
   orientations) empty over 6.5 x 6.5 um, with no cells and no routing.
