@@ -2,15 +2,17 @@ Pademelon-RED integration notes
 ===============================
 
 The chip places sixteen Pademelon-RED engines, one per port group, each a
-hardened ``reduce_top`` of 412.56 x 206.28 um. Inside it the front end
+hardened ``reduce_top`` of 394.2 x 197.1 um (77,697 um2). Inside it the front end
 (``reduce_frontend``) and four copies of the slice (``reduce_slice``) are
 hardened partitions of their own, so the chip sees one macro with one outline
 and one set of pins. The saturating revision (``reduce_top_sat``, with
 ``reduce_slice_sat`` inside) replaces the base revision in place. No register
 tells the two revisions apart.
 
-Every figure below is from the clean sign-off run of commit 1432200 (run
-record "Sign-off from a clean checkout") unless another run is named. The kit
+Every figure below is from the release 1.1 run (run record "Release 1.1")
+unless another run is named. Release 1.1 drew the front end and the top
+smaller; the section "Changes from release 1.0" lists what the chip sees
+differently. The kit
 has only typical views of the SRAMs, which are timed with a 10% derate, so
 every figure that rests on them (timing through an SRAM, power and IR drop)
 is an estimate.
@@ -24,18 +26,18 @@ the south-west corner of the die, in um.
 =============================== ===== ======= ====================================
 Group                           Edge  Layers  Position
 =============================== ===== ======= ====================================
-``ingress0_``, ``ingress1_``    west  M4, M6  y 21.8 to 88.8, the two ports
+``ingress0_``, ``ingress1_``    west  M4, M6  y 12.6 to 79.6, the two ports
                                               interleaved
-``ingress2_``, ``ingress3_``    west  M4, M6  y 134.9 to 188.6, the two ports
+``ingress2_``, ``ingress3_``    west  M4, M6  y 125.6 to 179.4, the two ports
                                               interleaved
-``egress_``                     east  M4, M6  y 68.2 to 87.8
-``ring_in_``, ``ring_out_``     south M5, M7  x 201.3 to 202.3
-``ring_clk``                    south M7      x 201.2
-``core_clk``                    south M7      x 276.8
-``core_rst_n``, ``ring_rst_n``  south M5, M7  x 202.5 and 202.4
-``scan_mode``, ``scan_en``      south M5, M7  x 202.6 and 257.2
-``scan_in``                     south M5, M7  x 200.9 to 210.4
-``scan_out``                    south M5, M7  x 200.7 to 364.0
+``egress_``                     east  M4, M6  y 56.6 to 78.8
+``ring_in_``, ``ring_out_``     south M5, M7  x 196.0 to 197.0
+``ring_clk``                    south M7      x 195.9
+``core_clk``                    south M5      x 264.2
+``core_rst_n``, ``ring_rst_n``  south M7, M5  x 197.1 and 197.1
+``scan_mode``, ``scan_en``      south M5      x 197.2 and 245.6
+``scan_in``                     south M5, M7  x 195.5 to 203.2
+``scan_out``                    south M5, M7  x 195.5 to 368.8
 ``VDD``, ``VSS``                die   M9      straps over the whole die, see Power
 =============================== ===== ======= ====================================
 
@@ -65,26 +67,28 @@ clock pin and to the top's own registers. The top balances its tree against
 the partitions' insertion delays from their timing views.
 
 The mean insertion delay from each clock pin to the registers it reaches, at
-the two sign-off corners, on the top's layout of commit c3ffae2:
+the two sign-off corners, on the top's layout of the release 1.1 run:
 
 ========================== ====================== ========= ========= =====================
 Clock and registers        Frequency, func, shift SS (ps)   FF (ps)   Detail at SS (ps)
 ========================== ====================== ========= ========= =====================
-``core_clk``, top's own    1.0 GHz, 100 MHz       about 655 about 385 616 to 681
-``core_clk``, slices       1.0 GHz, 100 MHz       about 674 about 390 pins at 450 to 453
-``core_clk``, front end    1.0 GHz, 100 MHz       about 587 about 354 pin at 382
-``ring_clk``, top's own    100 MHz, 100 MHz       about 93  about 50  91 to 93
+``core_clk``, top's own    1.0 GHz, 100 MHz       about 543 about 290 510 to 577
+``core_clk``, slices       1.0 GHz, 100 MHz       about 554 about 300 pins at 353
+``core_clk``, front end    1.0 GHz, 100 MHz       about 501 about 279 pin at 281
+``ring_clk``, top's own    100 MHz, 100 MHz       about 94  about 53  93 to 95
 ========================== ====================== ========= ========= =====================
 
-The top's figures are means over its own registers from a timing session on
-the final netlist and SPEF, and the detail is the spread that ``make
-clock-figures`` reports. A partition's figure is the arrival at its clock
-pin, as the mean of early and late, plus the mean insertion delay behind
-that pin from the partition's own sign-off (slice 222 ps at SS and 121 ps at
-FF, front end 205 ps and 118 ps). Each slice pin is reached through a chain
-of five buffers (123 ps at SS, 62 ps at FF), which holds the slices' drain
-outputs back against the encoder's registers. The Liberty models count from
-the clock pin and carry these delays in their arcs.
+The top's figures are means of the late arrival over its own registers, in a
+timing session on the final netlist and SPEF, and the detail is the spread
+that ``make clock-figures`` reports. A partition's figure is the arrival at
+its clock pin, as the mean of early and late, plus the mean insertion delay
+behind that pin in a timing session of the partition alone (slice 222 ps at
+SS and 121 ps at FF, front end 238 ps and 132 ps). Each slice pin is reached
+through a chain of five buffers (123 ps at SS, 62 ps at FF), which holds the
+slices' drain outputs back against the encoder's registers. The Liberty
+models count from the clock pin and carry these delays in their arcs. In
+release 1.0 the top's own registers were clocked about 100 ps later (616 to
+681 ps at SS).
 
 Resets
 ------
@@ -109,26 +113,26 @@ The chip keeps its side of each port within the delays below, at SS and at
 FF. They are the budgets of the specification (Timing budgets), as the
 ``func`` SDC applies them. Every minimum delay is 0. The delays count from
 ``core_clk`` or ``ring_clk`` at the engine's register nearest the mean
-arrival of the top's own registers (470 ps at SS for ``core_clk``), not from
+arrival of the top's own registers (542 ps late and 471 ps early at SS for
+``core_clk``), not from
 the clock pin, so the chip's flops on the far side of a port should see the
 clock about as late as the engine's registers.
 
 ============================= ===== =========== ============ ========== ==========
 Pins                          Clock Input delay Output delay Setup, SS  Hold, FF
 ============================= ===== =========== ============ ========== ==========
-ingress valid, data, header   core  450 ps                   +61.8 ps   +38.8 ps
-``ingressN_ready``            core              450 ps       +348.7 ps  +60.4 ps
-egress valid, data, header    core              500 ps       +214.8 ps  +59.2 ps
-``egress_ready``              core  500 ps                   +78.3 ps   +31.5 ps
-``ring_in_``                  ring  5 ns                     +4,843 ps  +16.3 ps
-``ring_out_``                 ring              5 ns         +4,783 ps  +61.8 ps
+ingress valid, data, header   core  450 ps                   +179.1 ps  +17.2 ps
+``ingressN_ready``            core              450 ps       +308.8 ps  +75.3 ps
+egress valid, data, header    core              500 ps       +169.7 ps  +66.2 ps
+``egress_ready``              core  500 ps                   +108.5 ps  +32.2 ps
+``ring_in_``                  ring  5 ns                     +4,842 ps  +17.8 ps
+``ring_out_``                 ring              5 ns         +4,732 ps  +62.6 ps
 scan chains 0 to 7            core  300 ps      300 ps
 scan chain 8                  ring  3 ns        3 ns
 ============================= ===== =========== ============ ========== ==========
 
-The slack columns are the worst of each group in the ``func`` sign-off. The
-ingress inputs share the top's worst setup slack with the scan hand-over from
-the front end into ``u_slice0``. In ``shift`` mode both clocks run at 100 MHz,
+The slack columns are the worst of each group in the ``func`` sign-off,
+read from the endpoint slacks that the sign-off command writes. In ``shift`` mode both clocks run at 100 MHz,
 the ingress, egress and scan ports have 3 ns each way and the ring ports keep
 their 5 ns. The outputs are timed into 10 fF, the egress outputs into 20 fF,
 and the inputs are driven by a ``BUFx4_ASAP7_75t_L``.
@@ -142,12 +146,12 @@ VDD and VSS alternate 2.7 um apart. The chip lands bumps of each rail on them
 at a pitch of 40 um or less and feeds every strap of the rail under a bump's
 footprint. Any drop above the bumps is the chip's.
 
-The sign-off models 16 um pads on a 32.4 um grid on each rail, 78 a rail,
+The sign-off models 16 um pads on a 32.4 um grid on each rail, 72 a rail,
 each centred on a strap of its rail so that it covers three straps. The VDD
 pads are centred at x = 11.26 + 32.4 i and y = 8.0 + 32.4 j, the VSS pads at
-x = 8.56 + 32.4 i and y = 24.2 + 32.4 j (i = 0 to 12, j = 0 to 5). Each pad
+x = 8.56 + 32.4 i and y = 24.2 + 32.4 j (i = 0 to 11, j = 0 to 5). Each pad
 feeds each of its three straps at five points 3.5 um apart, which gives the
-1,170 source points of each rail in the top's sign-off power settings
+1,080 source points of each rail in the top's sign-off power settings
 (``signoff/reduce_top.power.toml``, written by ``scripts/bump_sources.py``
 from the early IR run's bump and strap lists). A chip bump map that differs
 from this grid should be fed back through that script and the top's IR
@@ -160,8 +164,9 @@ connects to the M9 straps only.
 Keep-out
 --------
 
-The 25 um square at x 194.2 to 219.2 and y 99.5 to 124.5, centred on the
-crossing of the slice array's channels, holds the chip's thermal and process
+The 25 um square at x 188.9 to 213.9 and y 90.3 to 115.3, centred on the
+crossing of the slice array's channels at (201.4, 102.8), 4.27 um east and
+4.25 um north of the die's centre (197.1, 98.55), holds the chip's thermal and process
 monitor. The engine has no cells and no routing in it below M8, and the LEF
 leaves it open on M1 to M7. The engine's M8 and M9 straps cross the square,
 so the monitor's wiring leaves it on M8 or above between those straps, or
@@ -173,7 +178,7 @@ IR drop
 The drops of the top and of a partition add at every cell. The specification
 (Power grid and IR drop) shares 3% of the supply on each rail as 2.5% at the
 top and 0.5% inside each partition. The static analysis ran at the
-workload's power (307.9 mW for the engine) with the supplies held ideal at
+workload's power (309.6 mW for the engine) with the supplies held ideal at
 the source points above, as a share of 0.7 V. These figures are estimates.
 
 ========= ====== ================================== ==================================
@@ -181,10 +186,10 @@ Level     Share  VDD                                VSS
 ========= ====== ================================== ==================================
 slice     0.5%   0.353% (2.47 mV)                   0.352% (2.47 mV)
 front end 0.5%   0.380% (2.66 mV)                   0.377% (2.64 mV)
-top       2.5%   2.327% (16.3 mV, at ``u_slice1``)  2.098% (14.7 mV, at ``u_slice2``)
+top       2.5%   1.961% (13.7 mV, at ``u_slice1``)  2.299% (16.1 mV, at ``u_slice2``)
 ========= ====== ================================== ==================================
 
-The worst sum on one rail is 2.327% + 0.380% = 2.71% of the 3%.
+The worst sum on one rail is 2.299% + 0.377% = 2.68% of the 3% (VSS).
 
 Views
 -----
@@ -213,13 +218,31 @@ GDS     merged, partitions included                  merged with the patched sli
 
 The kit has one set of extraction rules, so a level's SPEF is the same at
 every corner, and the sign-off's SS, TT and FF parasitics read the same
-69.13 pF at the top. Each slice copy takes the slice's SPEF by its instance
+66.79 pF at the top. Each slice copy takes the slice's SPEF by its instance
 path.
 
 The merged GDS holds the SRAMs as empty cells under the kit's macro names
 (``fakeram_256x64``, ``fakeregfile_128x64`` and ``fakeram7_256x34``), since the
 kit has no layout for them. The chip fills those cells with its own SRAM
 layouts.
+
+Changes from release 1.0
+------------------------
+
+- Outline: 394.2 x 197.1 um (77,697 um2) in place of 412.56 x 206.28 um
+  (85,103 um2). The pins stay on the same edges; the ingress pins moved
+  9.2 um south with the front end, keeping their order, the egress pins
+  now span y 56.6 to 78.8 (was 68.2 to 87.8) on the new east edge, and the
+  south pins moved 5 to 13 um west (table above).
+- Keep-out: x 188.9 to 213.9, y 90.3 to 115.3 (was 194.2 to 219.2, 99.5 to
+  124.5).
+- Bumps: 72 a rail on the same 32.4 um grid and offsets (was 78).
+- The front end is 46.71 um wide (was 52.0) and starts at 52.0%; its west and
+  east pins keep their heights inside the block.
+- Clock: the top's own registers are clocked about 100 ps earlier at SS than
+  in release 1.0, and the partitions' pins about as much; the Liberty models
+  carry the new arcs.
+- The slice, its saturation ECO and every RTL file are unchanged.
 
 Revisions
 ---------
@@ -287,25 +310,24 @@ Each weak point below comes with the check that chip integration should make.
   mended (run record "Routing the top").
 - **No signal-integrity analysis.** The router's crosstalk cures were turned
   off at the top, while the crossbar and drain buses run over the slices on
-  M6 and M7 (144,495 um of wire on M6 and 83,006 um on M7). No
+  M6 and M7 (144,825 um of wire on M6 and 76,054 um on M7). No
   signal-integrity analysis was run at any level, so crosstalk delay and
   glitches on those buses are unchecked. Each level was also extracted on its
   own, so the coupling between the top's buses and the slices' M5 wiring
   under them is in no SPEF. Chip integration should extract the engine with
   the slices' wiring in place and time the coupling on those buses with an
   SI-aware timer, at SS for setup and at FF for hold and glitches. The top's
-  worst slacks are +40.3 ps of setup at SS and +11.7 ps of hold at FF.
+  worst slacks are +47.0 ps of setup at SS and +12.5 ps of hold at FF.
 - **SRAM views are typical only.** The SRAMs are timed from typical views
   with a 10% derate at SS and FF, and their power comes from the same
   typical views, so every timing path through an SRAM, the power and the IR
   drop above are estimates. With the chip's own SRAM views, the engine should be
   timed again at both corners and its IR analysis run again.
-- **Hold buffers at the top.** 1,062 of the top's 20,062 cells are hold
-  buffers (``make clock-figures`` on the layout of commit c3ffae2), against
-  a target of 1,000. They sit on the encoder's drain inputs, behind the
-  egress outputs, on the front end's ingress pins and on scan inputs of the
-  encoder. Hold at FF is +11.7 ps at the top. The chip's SI-aware hold
-  analysis should include them.
+- **Hold buffers at the top.** 575 of the top's 19,750 cells are hold
+  buffers (``make clock-figures``, release 1.1 run), under the target of
+  1,000. Most sit on the encoder's drain inputs (279) and on the front end's
+  ingress pins (71). Hold at FF is +12.5 ps at the top. The chip's SI-aware
+  hold analysis should include them.
 - **Surviving mutants.** Eight mutants survive the sign-off's draw: two at
   the top, five in the slice and one in the front end (run record "Mutants
   at every level"). Each was run by hand, and none changed the top's outputs
@@ -314,12 +336,14 @@ Each weak point below comes with the check that chip integration should make.
   read back, which are the cases the top's and the front end's survivors
   touch.
 - **Drive of** ``scan_en``. The top's ``scan_en`` tree is built after
-  placement and reaches its slowest pin with 218.4 ps of slew at SS against
-  the 320 ps limit, from the port buffer (``BUFx4_ASAP7_75t_R``) that the
-  pin drives. The chip must drive the ``scan_en`` pin at least as strongly
-  as the port budget's ``BUFx4_ASAP7_75t_L``.
-- **Front end's starting utilization.** On the specification's one basis
-  (synthesized standard cells plus macro outlines over the core area) the
-  front end starts at 46.5% against its 52% target, so its outline is about
-  970 um2 larger than the target calls for (specification, Sizes). The
-  outline is frozen and the top's floorplan follows it.
+  placement and reaches its slowest pin, an encoder input register in the
+  middle channel, with 278.3 ps of slew at SS against the 320 ps limit (13%
+  under it; 218.4 ps in release 1.0), from the port buffer that the pin
+  drives. The chip must drive the ``scan_en`` pin at least as strongly as the
+  port budget's ``BUFx4_ASAP7_75t_L``.
+- **Front end's setup margin.** The front end starts at 52.0% in release
+  1.1 and its worst setup slack at SS is +3.9 ps (release 1.0: +16.0 ps), on
+  ingress inputs whose port registers carry hold buffers for the FF budget
+  (run record "Area recovery for release 1.1"). The chip's ingress wiring
+  should keep within the 450 ps input budget at SS; there is little room
+  beyond it inside the front end.

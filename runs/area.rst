@@ -9,7 +9,7 @@ under the south slices. The RTL, the slice and the saturation ECO stay as
 they were; the slice's layout and its ECO are rebuilt unchanged.
 
 Each trial below was judged at placement and global route before it was
-routed. Flow figures are laypnr's own (slow corner for setup, fast for hold);
+routed. Flow figures are the layout tool's own (slow corner for setup, fast for hold);
 sign-off figures are the command's. The release 1.0 figures come from the
 release run of commit c3ffae2.
 

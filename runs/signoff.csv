@@ -2,18 +2,18 @@ name,figure,value
 reduce_frontend,bench_dense_elements_per_cycle,15.59
 reduce_frontend,bench_steady_end_ns,3123
 reduce_frontend,bench_steady_start_ns,759
-reduce_frontend,cell_area_um2,4669.8
-reduce_frontend,core_area_um2,9242.7
-reduce_frontend,die_area_um2,9581.89
+reduce_frontend,cell_area_um2,4677.96
+reduce_frontend,core_area_um2,8273.95
+reduce_frontend,die_area_um2,8606.78
 reduce_frontend,excepted_endpoints,0
 reduce_frontend,exceptions,4
-reduce_frontend,hold_slack_ns,0.012505
+reduce_frontend,hold_slack_ns,0.011771
 reduce_frontend,period_ns,1
-reduce_frontend,power_mw,21.1459
-reduce_frontend,setup_slack_ns,0.016006
+reduce_frontend,power_mw,21.1951
+reduce_frontend,setup_slack_ns,0.003868
 reduce_frontend,synth_cells,22304
 reduce_frontend,timed_endpoints,29642
-reduce_frontend,wire_length_um,143299
+reduce_frontend,wire_length_um,139068
 reduce_slice,bench_dense_elements_per_cycle,15.59
 reduce_slice,bench_steady_end_ns,3123
 reduce_slice,bench_steady_start_ns,759
@@ -48,32 +48,32 @@ reduce_slice_sat,wire_length_um,151979
 reduce_top,bench_dense_elements_per_cycle,15.59
 reduce_top,bench_steady_end_ns,3123
 reduce_top,bench_steady_start_ns,759
-reduce_top,cell_area_um2,3851.73
-reduce_top,core_area_um2,82448.2
-reduce_top,die_area_um2,85102.9
+reduce_top,cell_area_um2,3856.64
+reduce_top,core_area_um2,75161.1
+reduce_top,die_area_um2,77696.8
 reduce_top,excepted_endpoints,372
 reduce_top,exceptions,16
-reduce_top,hold_slack_ns,0.011697
+reduce_top,hold_slack_ns,0.012532
 reduce_top,max_delays_ns,1
 reduce_top,period_ns,1
-reduce_top,power_mw,309.145
-reduce_top,setup_slack_ns,0.040301
+reduce_top,power_mw,309.59
+reduce_top,setup_slack_ns,0.047019
 reduce_top,synth_cells,13404
-reduce_top,timed_endpoints,29691
-reduce_top,wire_length_um,389136
+reduce_top,timed_endpoints,29813
+reduce_top,wire_length_um,392516
 reduce_top_sat,bench_dense_elements_per_cycle,15.59
 reduce_top_sat,bench_steady_end_ns,3123
 reduce_top_sat,bench_steady_start_ns,759
-reduce_top_sat,cell_area_um2,3851.73
-reduce_top_sat,core_area_um2,82448.2
-reduce_top_sat,die_area_um2,85102.9
+reduce_top_sat,cell_area_um2,3856.64
+reduce_top_sat,core_area_um2,75161.1
+reduce_top_sat,die_area_um2,77696.8
 reduce_top_sat,excepted_endpoints,372
 reduce_top_sat,exceptions,16
-reduce_top_sat,hold_slack_ns,0.011697
+reduce_top_sat,hold_slack_ns,0.012532
 reduce_top_sat,max_delays_ns,1
 reduce_top_sat,period_ns,1
-reduce_top_sat,power_mw,309.2
-reduce_top_sat,setup_slack_ns,0.040291
+reduce_top_sat,power_mw,309.645
+reduce_top_sat,setup_slack_ns,0.047066
 reduce_top_sat,synth_cells,13404
-reduce_top_sat,timed_endpoints,29691
-reduce_top_sat,wire_length_um,389136
+reduce_top_sat,timed_endpoints,29813
+reduce_top_sat,wire_length_um,392516
