@@ -59,7 +59,7 @@ violation.
 - FE-2 placed the M6 pins, 69 database units wide, centred half a unit from
   the east edge, so each stood one unit outside the die. The abstract's
   obstruction then reached 46.711 um, one unit past the outline, and the
-  top's global route stopped (DRT-0073) with no access point on the 264 M4
+  top's global route stopped with no access point on the 264 M4
   pins of that edge. The pin widths are now rounded up to an even number of
   units, and the obstruction ends at 46.71 um.
 - FE-3's worst setup paths are ingress inputs to the port registers, with
