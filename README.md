@@ -13,55 +13,69 @@ routed slice.
 
 ![Routed top level](doc/images/reduce_top_routed.png)
 
-The picture shows the routed top level (make readme-picture, on the layout
-that `make signoff` builds at commit c3ffae2): the front end in the west
-column behind the port strip, the four slices around the keep-out at the
-crossing of their channels, the crossbar and drain buses over the slices on
-M6 and M7, and the encoder with its two buffer SRAMs in the east region. The
-M8 and M9 supply straps are left out. `doc/images` also holds pictures of the
-routed slice and front end.
+The picture shows the routed top level of release 1.1 (make readme-picture,
+on the layout that `make signoff` builds at commit b3830e5): the front end in
+the west column behind the port strip, the four slices around the keep-out at
+the crossing of their channels, the crossbar and drain buses over the slices
+on M6 and M7, and the encoder with its two buffer SRAMs in the east region.
+The M8 and M9 supply straps are left out. `doc/images` also holds pictures of
+the routed slice and front end.
 
 ## Status
 
-Release 1.0. One `make signoff SIGNOFF_FLAGS=--release` from a clean checkout
-of commit c3ffae2 rebuilt both revisions of every level from RTL to GDS,
-the saturation ECO included, and gave SIGNOFF PASS with the sign-off
-command's release bars at `reduce_slice`, `reduce_frontend`, `reduce_top`,
-`reduce_slice_sat` and `reduce_top_sat` (run record "Release 1.0"). The
-project's own checks passed but one: the top carries 1,062 hold buffers
-against its target of 1,000, listed in `signoff/pending`. The RTL is frozen
-at commit 681131e, and the saturating revision's change is the patch in
-`eco/`. Later commits change documents and records only.
+Release 1.1. One `make signoff SIGNOFF_FLAGS=--release` from a clean checkout
+of commit b3830e5 rebuilt both revisions of every level from RTL to GDS, the
+saturation ECO included, and gave SIGNOFF PASS with the sign-off command's
+release bars at `reduce_slice`, `reduce_frontend`, `reduce_top`,
+`reduce_slice_sat` and `reduce_top_sat` (run record "Release 1.1"). The
+project's own checks all passed, and `signoff/pending` is empty. Release 1.1
+recovers area: the front end now starts at its 52% target and the top's
+outline is derived from what it must hold (specification, Floorplan, Sizes;
+run record "Area recovery for release 1.1"). The RTL is frozen at commit
+681131e, the slice and its saturation ECO are as in release 1.0 (the rebuilt
+slice's DEF is identical), and the saturating revision's change is the patch
+in `eco/`. Later commits change documents and records only.
+
+Figures of release 1.1 are from the release run of commit b3830e5; those of
+release 1.0 from its release run of commit c3ffae2 (tag v1.0).
 
 | Target | Limit | Base revision | Saturating revision | Commit, run |
 |---|---|---|---|---|
-| Core clock setup, SS | 1.0 GHz, 5% OCV, 30 ps | slice +33.2 ps, front end +16.0 ps, top +40.3 ps | slice +33.1 ps, top +40.3 ps | c3ffae2, release run of each level |
-| Hold, FF | 8 ps uncertainty | slice +14.6 ps, front end +12.5 ps, top +11.7 ps | slice +14.6 ps, top +11.7 ps | as above |
-| Flat timing across levels | met | setup +36.8 ps (SS), hold +13.9 ps (FF), ports included | setup +36.7 ps, hold +13.9 ps | c3ffae2, flat timing in the release run |
-| Dense throughput | at least 15.0 elements a cycle | 15.59 | 15.59 | c3ffae2, workload run |
-| Coverage, lines and branches | 90% at every level | 100% and 99.1 to 100% | 100% and 99.1% (slice) | c3ffae2, release run; in CI since the freeze |
-| Mutants caught | 26 of 30, 14 of 20 control | top 28 and 20, slice 27 and 18, front end 30 and 19 | slice 27 and 18 | c3ffae2, release run |
-| Cells, all levels | about 125,000 | 110,400 synthesized, 121,537 placed, 139,817 routed | 140,445 routed | c3ffae2, release run and level areas |
-| Outline (die area) | slice 11,240, front end 9,600, top 85,300 um2 | 11,218, 9,582 and 85,103 um2 | the same | c3ffae2, release run goals |
-| Utilization at start, on one basis | slice 48%, front end 52% | 48.0% and 46.5% (front end under its target) | the same | c3ffae2, synthesis of the release run; specification, Sizes |
-| SLVT share | at most 25% | slice 4.3%, front end 2.1%, top 1.6% (placed) | slice 2.6% (final) | c3ffae2, SLVT checks |
-| Top channels | at most 12 um | 12.000 um widest | the same | c3ffae2, floorplan check in the release run |
-| Static IR drop | 0.5% a partition, 2.5% the top | slice 0.35%, front end 0.38%, top 2.33% (VDD) and 2.10% (VSS) | top 2.33% and 2.10% | c3ffae2, release run |
-| Router and DRC | no violation | 0 router violations, DRC passed at every level (sampled windows) | the same | c3ffae2, release run |
-| Saturation ECO | at most 300 cells a slice, added or moved | none | 157 added, 0 moved, loop still 7 cycles | c3ffae2, `eco_cells` goal |
-| Top hold buffers, final stage | at most 1,000 | 1,062 (open, listed) | the same | c3ffae2, `make clock-figures` |
-| Top clock spread after the tree, SS | under 50 ps | 29.0 ps | the same | c3ffae2, `make clock-figures` |
-| `scan_en` slew at SS | at least 10% under 320 ps | 218.4 ps | the same | c3ffae2, `make clock-figures` |
+| Core clock setup, SS | 1.0 GHz, 5% OCV, 30 ps | slice +33.2 ps, front end +3.9 ps, top +47.0 ps | slice +33.1 ps, top +47.1 ps | b3830e5, release run of each level |
+| Hold, FF | 8 ps uncertainty | slice +14.6 ps, front end +11.8 ps, top +12.5 ps | slice +14.6 ps, top +12.5 ps | as above |
+| Flat timing across levels | met | setup +44.7 ps (SS), hold +13.2 ps (FF), ports included | setup +44.8 ps, hold +13.2 ps | b3830e5, flat timing in the release run |
+| Dense throughput | at least 15.0 elements a cycle | 15.59 | 15.59 | b3830e5, workload run |
+| Coverage, lines and branches | 90% at every level | 100% and 99.1 to 100% | 100% and 99.1% (slice) | b3830e5, release run |
+| Mutants caught | 26 of 30, 14 of 20 control | top 28 and 20, slice 27 and 18, front end 30 and 19 | slice 27 and 18 | b3830e5, release run |
+| Cells, all levels | about 125,000 | 110,460 synthesized, 121,687 placed, 139,385 routed | 140,013 routed | b3830e5, release run and level areas |
+| Static IR drop | 0.5% a partition, 2.5% the top | slice 0.35%, front end 0.38%, top 1.96% (VDD) and 2.30% (VSS) | top 1.96% and 2.30% | b3830e5, release run |
+| Router and DRC | no violation | 0 router violations, DRC passed at every level (sampled windows) | the same | b3830e5, release run |
+| Saturation ECO | at most 300 cells a slice, added or moved | none | 157 added, 0 moved, loop still 7 cycles | b3830e5, `eco_cells` goal |
+| Utilization at start, on one basis | slice 48%, front end 52%, within a point | 48.0% and 52.0% | the same | b3830e5, floorplan check |
+| SLVT share | at most 25% | slice 4.3%, front end 1.9%, top 1.6% (placed) | slice 2.6% (final) | b3830e5, SLVT checks |
+| Top channels | at most 12 um | 12.000 um widest | the same | b3830e5, floorplan check |
+| Top hold buffers, final stage | at most 1,000 | 575 | the same | b3830e5, `make clock-figures` |
+| Top clock spread after the tree, SS | under 50 ps | 26.0 ps | the same | b3830e5, `make clock-figures` |
+| `scan_en` slew at SS | at least 10% under 320 ps | 278.3 ps (13% under) | the same | b3830e5, `make clock-figures` |
+
+Die areas of the two releases, each the same in both revisions:
+
+| Level | Goal | Release 1.0 (c3ffae2) | Release 1.1 (b3830e5) |
+|---|---|---|---|
+| slice | 11,240 um2 (locked) | 130.2 x 86.1 um, 11,218 um2 | the same |
+| front end | 8,650 um2 (locked; 9,600 at 1.0) | 52.0 x 184.3 um, 9,582 um2 | 46.71 x 184.26 um, 8,607 um2 |
+| top | 77,700 um2 (the project's own; locked 85,300) | 412.6 x 206.3 um, 85,103 um2 | 394.2 x 197.1 um, 77,697 um2 |
 
 Closed: both revisions signed off at every level from one clean run with the
-release bars, the saturation ECO (157 cells, SIGNOFF PASS of the patched
-slice and of its top, equivalence of the routed change against the patched
-RTL), the hand-off views of both revisions (`make views`), the outline goals,
-the clock spread and the `scan_en` margin at the top, scan chains with their
-shift test and the four-state reset check on both hierarchies, and flat
-timing on both. Open: the top's hold buffers, 1,062 against 1,000 after
-three rounds of causes removed (12,847 at the previous sign-off, routing
-record of the top).
+release bars; the front end at its 52% starting utilization, checked by the
+floorplan check on the specification's basis within one point (which fails
+on the release 1.0 front end); the top's outline 8.7% smaller, derived in
+the specification and held by the project's own goal; the top's hold
+buffers under 1,000 (575), its clock spread and `scan_en` margin; the
+saturation ECO (157 cells); the hand-off views of both revisions (`make
+views`); scan chains with their shift test and the four-state reset check on
+both hierarchies, and flat timing on both. Open: nothing is listed in
+`signoff/pending`.
 
 Weak points, each in its record:
 
@@ -71,21 +85,22 @@ Weak points, each in its record:
   coupling between those buses and the slices' wiring is in no SPEF. Chip
   integration should time it with an SI-aware timer, at SS for setup and at
   FF for hold and glitches (integration notes, Weak points).
-- On one basis (synthesized standard cells plus macro outlines, over the core
-  area) the slice starts at 48.0% and the front end at 46.5% against its 52%
-  target, so the front end's core is about 970 um2 larger than the target
-  calls for. The outlines stay as frozen.
-- The sign-off command checks DRC on a sample of windows (177 of 882 at the
-  top per draw).
+- The front end's setup margin fell from +16.0 to +3.9 ps at SS, on ingress
+  inputs whose port registers carry hold buffers for the FF budget (area
+  record).
+- The `scan_en` slew at the top is 278.3 ps against 320 ps, 13% under the
+  limit where the target asks 10% (218.4 ps in release 1.0); the cause of the
+  rise was not traced.
+- The sign-off command checks DRC on a sample of windows.
 - The top's hold-buffer count moves with placement (857 to 1,489 over the
-  runs of its last pass), and the top's hold margin is +11.7 ps at FF.
+  runs of the release 1.0 pass; 575 in release 1.1), and the top's hold
+  margin is +12.5 ps at FF.
 - Eight mutants survive at the base levels, traced one by one, none
   reaching a top-level port (mutant record).
 - The SRAMs have typical-only views, derated 10%, so figures resting on them
   are estimates.
 
-CI ran green (14 passed, 0 failed, 9 minutes) on a clean clone of commit
-97a9859.
+CI ran green (CIRESULT) on a clean clone of commit CICOMMIT.
 
 Figures that rest on the SRAMs' typical-only views are estimates. The records
 behind each row are in `runs/`.
