@@ -6,7 +6,8 @@ CHECK_LOGS ?= $(BUILD)/checks
 
 # FLOORPLAN AND SCAN CHECKS
 # Each check reads a level's placed DEF in an openroad session and prints a
-# line an item and a closing count. The bad inputs in tests/cases must fail,
+# line an item and a closing count. The floorplan check also reads the
+# level's synthesis report from the flow's build, wherever the DEF lies. The bad inputs in tests/cases must fail,
 # each on the item it was written for.
 CHECK_VIEWS := $(CHECK_BUILD)/reduce_frontend/views/reduce_frontend.lef $(CHECK_BUILD)/reduce_slice/views/reduce_slice.lef
 CHECK_LEFS_OF = $(if $(filter reduce_top,$(1)),$(CHECK_VIEWS))
@@ -16,7 +17,7 @@ define CHECK_RULES
 check-floorplan-$(1): $(CHECK_BUILD)/$(1)/placed.def
 	@mkdir -p $(CHECK_LOGS)
 	@CHECK_LEVEL=$(1) CHECK_DEF=$$< CHECK_CONFIG=flow/$(1)/config.mk CHECK_LEFS="$(call CHECK_LEFS_OF,$(1))" \
-	  CHECK_SYNTH=$(CHECK_BUILD)/$(1)/synth_report.txt \
+	  CHECK_SYNTH=$(BUILD)/flow/$(1)/synth_report.txt \
 	  openroad -no_init -exit scripts/check_floorplan.tcl > $(CHECK_LOGS)/floorplan_$(1).log 2>&1; \
 	  status=$$$$?; $(CHECK_LINES) $(CHECK_LOGS)/floorplan_$(1).log; exit $$$$status
 
