@@ -68,3 +68,6 @@ Not run or not checked
 - No signal-integrity analysis (integration notes, Weak points).
 - DRC runs on the command's sample of windows at each level.
 - The front end's setup margin is +3.9 ps at SS (area record).
+- CI ran green on a clean clone of commit e8f9215 (14 passed, 0 failed).
+  Its first run, on 586e348, failed the floorplan check of the globally
+  placed slice, which looked for the synthesis report beside the DEF.

@@ -74,6 +74,8 @@ top, 394.2 x 197.1, FE-3     ca25712 GDS             +44.3   0      +13.2  397  
 top, sign-off                0882451 sign-off        +47.0   0      +12.5  0         0     19,750, 3,857     area, Top-2, PASS, recorded
 hierarchy, flat timing       0882451 flat timing     +44.7   0      +13.2  -         -     -                 area, Top-2
 release 1.1, every level     b3830e5 sign-off        +3.9    0      +11.8  0         0     -                 release 1.1, 5 PASS
+CI on a clean clone          586e348 CI              -       -      -      -         -     -                 13 passed, 1 failed
+CI on a clean clone          e8f9215 CI              -       -      -      -         -     -                 14 passed, 0 failed
 ============================ ======= =============== ======= ====== ====== ========= ===== ================= ===================
 
 The trial placement rows name the commit whose flow scripts produced them.

@@ -100,7 +100,11 @@ Weak points, each in its record:
 - The SRAMs have typical-only views, derated 10%, so figures resting on them
   are estimates.
 
-CI ran green (CIRESULT) on a clean clone of commit CICOMMIT.
+CI ran green (14 passed, 0 failed, 12 minutes) on a clean clone of commit
+e8f9215. A first CI run of commit 586e348 failed one step (the floorplan
+check of the globally placed slice could not find its synthesis report), which
+e8f9215 mends; the release run is unaffected, since its checks read the
+flow's own build.
 
 Figures that rest on the SRAMs' typical-only views are estimates. The records
 behind each row are in `runs/`.
