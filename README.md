@@ -34,10 +34,12 @@ outline is derived from what it must hold (specification, Floorplan, Sizes;
 run record "Area recovery for release 1.1"). The RTL is frozen at commit
 681131e, the slice and its saturation ECO are as in release 1.0 (the rebuilt
 slice's DEF is identical), and the saturating revision's change is the patch
-in `eco/`. Later commits change documents and records only.
+in `eco/`. Later commits change documents and records, and where the
+floorplan check finds the synthesis report when CI points it at another
+build folder (e8f9215).
 
 Figures of release 1.1 are from the release run of commit b3830e5; those of
-release 1.0 from its release run of commit c3ffae2 (tag v1.0).
+release 1.0 from its release run of commit c3ffae2 (tags v1.1 and v1.0).
 
 | Target | Limit | Base revision | Saturating revision | Commit, run |
 |---|---|---|---|---|
