@@ -68,11 +68,13 @@ CI on a clean clone          97a9859 CI              -       -      -      -    
 front end, 46.71 um, placer  b53c2a9 GDS             +14.6   0      +14.6  0         0     -                 area, FE-1 (pins moved)
 front end, pin plan          b53c2a9 GDS             +17.6   0      +11.0  0         0     -                 area, FE-2 (odd pin widths)
 front end, even pin widths   b53c2a9 GDS             +10.5   0      +9.0   0         0     31,414, 4,735     area, FE-3
-front end, sign-off          b53c2a9 sign-off        +3.9    0      +11.8  0         0     -                 area, FE-3, PASS, recorded
+front end, sign-off          b53c2a9 sign-off        +3.9    0      +11.8  0         0     -                 area, FE-3, record FAIL
+front end, sign-off again    b53c2a9 sign-off        +3.9    0      +11.8  0         0     -                 area, FE-3, PASS, recorded
 top, 394.2 x 197.1, FE-2     c9d19e8 global route    -       -      -      -         -     -                 area, Top-1 (stopped)
 top, 394.2 x 197.1, FE-3     ca25712 GDS             +44.3   0      +13.2  397       0     19,750, 3,857     area, Top-2 (575 hold buffers)
 top, sign-off                0882451 sign-off        +47.0   0      +12.5  0         0     19,750, 3,857     area, Top-2, PASS, recorded
 hierarchy, flat timing       0882451 flat timing     +44.7   0      +13.2  -         -     -                 area, Top-2
+saturating top, sign-off     0882451 sign-off        +47.1   0      +12.5  0         0     19,750, 3,857     area, PASS, recorded
 release 1.1, every level     b3830e5 sign-off        +3.9    0      +11.8  0         0     -                 release 1.1, 5 PASS
 CI on a clean clone          586e348 CI              -       -      -      -         -     -                 13 passed, 1 failed
 CI on a clean clone          e8f9215 CI              -       -      -      -         -     -                 14 passed, 0 failed
@@ -92,3 +94,8 @@ with scripts that were not committed. Their hold buffers stand in brackets.
 The first two front end rows of the area work ran with scripts that were
 committed later in that commit with a change: FE-1 before the pin plan, FE-2
 before the even pin widths.
+
+The first sign-off of the front end's FE-3 layout failed only its record
+check, on the changed outline, wire length and slack; the run with
+``--record`` that followed wrote the new figures. A sign-off of the FE-1
+layout was stopped by hand once the pin plan replaced it.
