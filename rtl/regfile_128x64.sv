@@ -1,4 +1,4 @@
-// Two-port 128x64 register file with a bit write mask, one clock for both ports.
+// Two-port 128x64 register file with a bit write mask, each port clocked only in its access cycles.
 module regfile_128x64 (
   input  logic        clk,
   input  logic        read_enable,
@@ -10,12 +10,31 @@ module regfile_128x64 (
   input  logic [63:0] write_mask
 );
 
+  logic read_clk;
+  logic write_clk;
+
+  // CLOCK GATES
+  // No register lies behind either gate, so they need no test enable for shift.
+  clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (read_enable),
+    .test_enable (1'b0),
+    .gated_clk   (read_clk)
+  );
+
+  clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (write_enable),
+    .test_enable (1'b0),
+    .gated_clk   (write_clk)
+  );
+
   fakeregfile_128x64 u_macro (
-    .rclk      (clk),
+    .rclk      (read_clk),
     .ren_in    (read_enable),
     .raddr_in  (read_address),
     .rdata_out (read_data),
-    .wclk      (clk),
+    .wclk      (write_clk),
     .wen_in    (write_enable),
     .waddr_in  (write_address),
     .wdata_in  (write_data),

@@ -1,4 +1,4 @@
-// Single-port 256x34 SRAM behind the project's own pin names.
+// Single-port 256x34 SRAM behind the project's own pin names, clocked only in access cycles.
 module sram_256x34 (
   input  logic        clk,
   input  logic        enable,
@@ -8,8 +8,19 @@ module sram_256x34 (
   output logic [33:0] read_data
 );
 
+  logic access_clk;
+
+  // CLOCK GATE
+  // No register lies behind the gate, so it needs no test enable for shift.
+  clock_gate u_gate (
+    .clk         (clk),
+    .enable      (enable),
+    .test_enable (1'b0),
+    .gated_clk   (access_clk)
+  );
+
   fakeram7_256x34 u_macro (
-    .clk     (clk),
+    .clk     (access_clk),
     .ce_in   (enable),
     .we_in   (write),
     .addr_in (address),
