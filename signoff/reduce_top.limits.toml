@@ -70,4 +70,8 @@ min = 15.0                     # sixteen elements a cycle at four lanes, less ra
 
 [[goal]]
 figure = "die_area_um2"
-max = 85300.0                  # outline at freeze, 412.6 x 206.3 um, 2:1 around the partitions with 12 um channels
+max = 77700.0                  # release 1.1's outline, 394.2 x 197.1 um, the smallest 2:1 around the partitions, channels, south strip and east region
+
+[[goal]]
+figure = "power_mw"
+max = 278.0                    # the engine on the sustained dense workload, 10% under release 1.1's 309.6 mW
