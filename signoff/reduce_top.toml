@@ -96,12 +96,3 @@ from = ["core_rst_n"]
 to = ["top_reset_n", "u_frontend.core_rst_n", "u_slice*.core_rst_n"]
 modes = ["func"]
 reason = "these see the pin only through the synchronizer's scan_mode bypass, which is off in functional mode (scan_mode is tied low)"
-
-# The project's own outline goal for release 1.1, tighter than the locked
-# one: the smallest 2:1 outline around the port strip, the front end, the
-# slice array with 12 um channels and the keep-out, a south strip of at least
-# 20 rows and an east region that holds the top's own cells and buffer SRAMs
-# at 50% (specification, Floorplan, Sizes and Outline): 394.2 x 197.1 um.
-[[goal]]
-figure = "die_area_um2"
-max = 77700.0

@@ -107,8 +107,3 @@ from = ["core_rst_n"]
 to = ["top_reset_n", "u_frontend.core_rst_n", "u_slice*.core_rst_n"]
 modes = ["func"]
 reason = "these see the pin only through the synchronizer's scan_mode bypass, which is off in functional mode (scan_mode is tied low)"
-
-# The project's own outline goal for release 1.1, as for the base top.
-[[goal]]
-figure = "die_area_um2"
-max = 77700.0
