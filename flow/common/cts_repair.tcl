@@ -113,6 +113,9 @@ dict for {inst_name pin_names} $srams {
 global_connect
 detailed_placement
 
+# SRAM CLOCK GATES
+source [file join [file dirname [info script]] sram_gates.tcl]
+
 # CONSTRAINTS
 # The port budgets count from the mean arrival at the registers, which the
 # SDC finds only once the tree is built.
