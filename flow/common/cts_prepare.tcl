@@ -56,7 +56,7 @@ foreach inst [$block getInsts] {
       continue
     }
     incr loads
-    if {[[$iterm getInst] getMaster] isBlock} {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
       incr macro_loads
     }
   }
