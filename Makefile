@@ -2,7 +2,7 @@
 
 SHELL := /bin/bash
 .DELETE_ON_ERROR:
-.PHONY: all test ci unit signoff signoff-partitions clock-figures model views clean
+.PHONY: all test ci unit unit-broken signoff signoff-partitions clock-figures model views clean
 
 BUILD ?= build
 THREADS ?= 4
@@ -12,8 +12,12 @@ all: test
 
 # UNIT TESTS
 UNIT_TESTS := fp32_add bf16_round
+MEMORY_TESTS := sram regfile
+BROKEN_COPIES := sram_256x64 sram_256x34 regfile_128x64 sram_cell regfile_cell
 
-unit: $(addprefix $(BUILD)/unit/,$(addsuffix .pass,$(UNIT_TESTS)))
+unit: $(addprefix $(BUILD)/unit/,$(addsuffix .pass,$(UNIT_TESTS) $(MEMORY_TESTS))) unit-broken
+
+unit-broken: $(addprefix $(BUILD)/unit/broken/,$(addsuffix .caught,$(BROKEN_COPIES)))
 
 $(BUILD)/unit/%.pass: tests/unit/%_tb.sv rtl/%.sv tests/unit/fp_reference.cpp tests/cases/fp32_add_vectors.txt
 	@mkdir -p $(@D)
@@ -23,6 +27,58 @@ $(BUILD)/unit/%.pass: tests/unit/%_tb.sv rtl/%.sv tests/unit/fp_reference.cpp te
 	$(BUILD)/unit/obj_$*/$*_tb +verilator+quiet +vectors=tests/cases/fp32_add_vectors.txt | tee $(BUILD)/unit/$*.log
 	grep -Eq '^[0-9]+ passed, 0 failed$$' $(BUILD)/unit/$*.log
 	touch $@
+
+# GATED MEMORIES
+# Each wrapper and the macro under it run beside the same macro on the free clock.
+GATE_SOURCES := rtl/clock_gate.sv tb/cells/ICGx2_ASAP7_75t_L.v tests/unit/clock_pulse_check.sv
+SRAM_SOURCES := rtl/sram_256x64.sv rtl/sram_256x34.sv macros/fakeram_256x64.v macros/fakeram7_256x34.v $(GATE_SOURCES)
+REGFILE_SOURCES := rtl/regfile_128x64.sv macros/fakeregfile_128x64.v $(GATE_SOURCES)
+
+# The clock gate cell model is a latch by design, and no test waits on a zero delay
+MEMORY_VERILATOR := verilator --binary --timing --no-sched-zero-delay -Wall -Wno-DECLFILENAME -Wno-LATCH \
+  -j $(THREADS) --quiet --timescale 1ns/1ps
+
+$(BUILD)/unit/sram.pass: $(SRAM_SOURCES)
+$(BUILD)/unit/regfile.pass: $(REGFILE_SOURCES)
+
+$(addprefix $(BUILD)/unit/,$(addsuffix .pass,$(MEMORY_TESTS))): $(BUILD)/unit/%.pass: tests/unit/%_tb.sv
+	@mkdir -p $(@D)
+	$(MEMORY_VERILATOR) --Mdir $(BUILD)/unit/obj_$* --top-module $*_tb -o $*_tb $^
+	$(BUILD)/unit/obj_$*/$*_tb +verilator+quiet | tee $(BUILD)/unit/$*.log
+	grep -Eq '^[0-9]+ passed, 0 failed$$' $(BUILD)/unit/$*.log
+	touch $@
+
+# BROKEN COPIES
+# Each memory test must fail on a copy of one file: a wrapper whose gate follows the wrong
+# enable, or the gate cell without its latch, whose clock then glitches. The run must finish
+# and report failures of the kind named. Arguments: test, file, sed edit, failure text.
+define broken_copy
+	@mkdir -p $(basename $@)
+	sed '$(3)' $(2) > $(basename $@)/$(notdir $(2))
+	! cmp -s $(2) $(basename $@)/$(notdir $(2))
+	$(MEMORY_VERILATOR) --Mdir $(basename $@)/obj --top-module $(1)_tb -o $(1)_tb \
+	  $(filter-out $(2),$^) $(basename $@)/$(notdir $(2))
+	$(basename $@)/obj/$(1)_tb +verilator+quiet > $(basename $@)/$(1).log
+	grep -m 3 '$(4)' $(basename $@)/$(1).log
+	tail -n 1 $(basename $@)/$(1).log
+	grep -Eq '^[0-9]+ passed, [1-9][0-9]* failed$$' $(basename $@)/$(1).log
+	touch $@
+endef
+
+$(BUILD)/unit/broken/sram_256x64.caught: tests/unit/sram_tb.sv $(SRAM_SOURCES)
+	$(call broken_copy,sram,rtl/sram_256x64.sv,s/\.enable *(enable)/.enable (write)/,FAIL sram_256x64 read)
+
+$(BUILD)/unit/broken/sram_256x34.caught: tests/unit/sram_tb.sv $(SRAM_SOURCES)
+	$(call broken_copy,sram,rtl/sram_256x34.sv,s/\.enable *(enable)/.enable (write)/,FAIL sram_256x34 read)
+
+$(BUILD)/unit/broken/regfile_128x64.caught: tests/unit/regfile_tb.sv $(REGFILE_SOURCES)
+	$(call broken_copy,regfile,rtl/regfile_128x64.sv,s/\.enable *(read_enable)/.enable (write_enable)/,FAIL regfile_128x64 read)
+
+$(BUILD)/unit/broken/sram_cell.caught: tests/unit/sram_tb.sv $(SRAM_SOURCES)
+	$(call broken_copy,sram,tb/cells/ICGx2_ASAP7_75t_L.v,s/(!CLK)/(1)/,pulse of)
+
+$(BUILD)/unit/broken/regfile_cell.caught: tests/unit/regfile_tb.sv $(REGFILE_SOURCES)
+	$(call broken_copy,regfile,tb/cells/ICGx2_ASAP7_75t_L.v,s/(!CLK)/(1)/,pulse of)
 
 # TOOL-SPECIFIC TARGETS
 include tools/flow.mk
