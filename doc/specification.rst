@@ -305,7 +305,8 @@ Scan and clock gates
 - Clock gates are ``ICGx*_ASAP7_75t_L`` cells used only through
   ``clock_gate``. They gate idle adder lanes, queue entries and the encoder,
   and their test enable is ``scan_en``, so every gate is open while a chain
-  shifts.
+  shifts. The SRAM wrappers' gates have no flop behind them and a test
+  enable tied low (Clock distribution).
 
 Timing budgets
 --------------
@@ -551,6 +552,39 @@ a chain of five buffers (123 ps at SS, 62 ps at FF), because the encoder's
 drain registers are clocked after the slices' drain outputs launch, and those
 paths have the setup slack to pay for it.
 
+Every SRAM is clocked only in the cycles in which it is read or written.
+Its wrapper holds the gates, so the 28 SRAMs have 44 of them:
+
+==================== ===== ============================ =====================
+Wrapper              Gates Enable                       Where
+==================== ===== ============================ =====================
+``regfile_128x64``   2     ``read_enable`` on ``rclk``, slab register files,
+                           ``write_enable`` on ``wclk`` 16
+``sram_256x64``      1     ``enable``                   list SRAMs, 8, and
+                                                        encoder buffer, 2
+``sram_256x34``      1     ``enable``                   directory SRAMs, 2
+==================== ===== ============================ =====================
+
+- The enable of each gate is the macro's own chip enable, so a cycle that
+  reaches the macro with its enable high is clocked exactly as before. In a
+  cycle with the enable low the macro holds its read data and its contents,
+  so the read data seen by the logic never changes.
+- In ``func`` the enable is timed as a clock gating check at the gate. The
+  tree builder would hang each gate on the tree as a register and clock the
+  SRAM one gate delay after its registers. The gates are therefore taken off
+  the tree before it is built and each is then placed at its SRAM's clock
+  pin and fed from the input net of the leaf buffer of the nearest ungated
+  register, or a net further up. The smallest gate and the lowest net that
+  clock the SRAM no later than that register at SS are kept. The gating
+  check then has a cycle less that leaf buffer's delay.
+- No register lies behind these gates, so their test enable is tied low. In
+  ``shift`` each gate follows the chip enable that the shifting flops give,
+  and the SRAM may be read or written in shift cycles as it was when it was
+  clocked on every edge. No test reads an SRAM's contents after shift.
+- The gate's latch has no reset. It takes the enable in the first low phase
+  of the clock. During reset every enable is low except the directory's
+  sweep, which clocks the directory SRAMs as it writes them.
+
 ``scan_en`` has a tree of its own, built after placement: each leaf buffer
 drives at most 24 pins in a 30 x 15 um bin, and the branches above split in
 halves down to groups of 12 within 80 um, with repeaters on longer
@@ -579,6 +613,43 @@ The SRAM powers in the memory table add to 142 mW. On the 365 x 182 um outline
   The top carries the current of every partition from the bumps to the
   crossings and takes the larger share. A partition only spreads it over a
   short distance.
+
+Power
+-----
+
+Power is judged on the sustained dense workload of the testbench, by the
+sign-off power check on the final netlists with extracted parasitics at the
+typical corner. Each partition counts with its own run, and the top adds its
+own cells and SRAMs. The array power of each SRAM is the figure of the memory
+table, added to each instance whatever its activity. Its clock pins draw the
+Liberty's 1.35 pJ on every rising edge that reaches them.
+
+Release 1.1 drew 309.6 mW. The breakdown below is from the power check run
+on the release 1.1 layouts rebuilt at commit f3aaef4 (one check per level,
+the same workload), and adds up to the release run's figure.
+
+========================= ========== ========== ========== ========= ======
+Kind                      Slice      Front end  Top's own  Engine    Share
+========================= ========== ========== ========== ========= ======
+SRAM arrays, fixed        32.0       6.0        8.0        142.0     46%
+SRAM clock pins           27.8       5.6        5.6        122.3     40%
+registers                 4.4        5.9        2.2        25.8      8%
+clock tree and gates      2.1        2.4        3.3        14.1      5%
+logic and hold buffers    0.8        1.2        1.0        5.4       2%
+total                     67.1       21.2       20.1       309.6
+========================= ========== ========== ========== ========= ======
+
+The engine has four slices, so the slice column counts four times. The SRAM
+clock pins are the only large share that the design can change, because
+every SRAM was clocked in every cycle. On the workload the slab register
+files are read in 18% and written in 16% of cycles, the list SRAMs are never
+enabled, the directory SRAMs are enabled in 9% and 8% of cycles and the
+encoder buffer SRAMs in 21%. Clocking each SRAM only in its access cycles
+therefore saves about 105 mW, a third of the engine. The registers and their
+tree come next at 13% together. Most of the slice's registers are in the
+accumulate loop and the dispatch stage, and those that hold their value over
+whole cycles can be gated where an enable already exists. The hold buffers
+draw under 0.5 mW in all, so they are cut for area and routing, not for power.
 
 Capacity contract
 -----------------
