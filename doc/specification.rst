@@ -303,10 +303,32 @@ Scan and clock gates
 - No chain ends on a synchronizer's first stage, so that stage never drives a
   partition port or a lockup latch.
 - Clock gates are ``ICGx*_ASAP7_75t_L`` cells used only through
-  ``clock_gate``. They gate idle adder lanes, queue entries and the encoder,
-  and their test enable is ``scan_en``, so every gate is open while a chain
-  shifts. The SRAM wrappers' gates have no flop behind them and a test
-  enable tied low (Clock distribution).
+  ``clock_gate``. They gate idle adder lanes, queue entries, the encoder and
+  the register groups below, and their test enable is ``scan_en``, so every
+  gate is open while a chain shifts. The SRAM wrappers' gates have no flop
+  behind them and a test enable tied low (Clock distribution).
+
+A register group is gated where it holds its value for whole cycles, and
+each of these gates opens on a condition computed from registers. Where a
+group's load condition settles late in the cycle, its gate opens on a
+registered condition that every load implies, and the load condition stays
+inside as the write enable. Reset opens the gate of every group with a reset.
+
+============ ============================== ========= ==============================
+Partition    Group                          Registers Gate opens on
+============ ============================== ========= ==============================
+slice        slot table, one gate a slot    960       a held beat of the slot, or
+                                                      the slot's conversion
+slice        row valid bits, one a slab     512       a write into the slab or its
+                                                      clear
+slice        completion FIFO                160       ``complete_valid``
+slice        drain outputs                  144       ``sent_valid``
+slice        held beat                      94        ``head_valid``
+slice        A0 stage of the accumulator    86        ``p_advance``
+slice        counters, one gate each        96        the counted event, or fewer
+                                                      than two free slabs for
+                                                      ``slab_waits``
+============ ============================== ========= ==============================
 
 Timing budgets
 --------------

@@ -155,6 +155,7 @@ module reduce_slice
   slice_dispatch u_dispatch (
     .clk            (core_clk),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .head_valid     (head_valid),
     .head_pop       (head_pop),
     .head_data      (head_data),
@@ -235,6 +236,7 @@ module reduce_slice
   slice_drain u_drain (
     .clk            (core_clk),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .complete_valid (complete_valid),
     .complete_slot  (complete_slot),
     .lookup_slot    (lookup_slot),
@@ -267,20 +269,52 @@ module reduce_slice
   logic [31:0]            slab_waits;
   logic [31:0]            conversions;
   logic [31:0]            blocks_done;
+  logic                   waits_clk;
+  logic                   conversions_clk;
+  logic                   blocks_clk;
 
-  always_ff @(posedge core_clk) begin
-    if (!rst_n) begin
+  // The wait counter's gate opens while fewer than two slabs are free, which every slab wait
+  // needs, because slab_wait settles late in the dispatch decision.
+  clock_gate u_waits_gate (
+    .clk         (core_clk),
+    .enable      (!rst_n || !two_free),
+    .test_enable (scan_en),
+    .gated_clk   (waits_clk)
+  );
+
+  clock_gate u_conversions_gate (
+    .clk         (core_clk),
+    .enable      (!rst_n || slab_take),
+    .test_enable (scan_en),
+    .gated_clk   (conversions_clk)
+  );
+
+  clock_gate u_blocks_gate (
+    .clk         (core_clk),
+    .enable      (!rst_n || retire),
+    .test_enable (scan_en),
+    .gated_clk   (blocks_clk)
+  );
+
+  always_ff @(posedge waits_clk) begin
+    if (!rst_n)
       slab_waits <= '0;
+    else if (slab_wait)
+      slab_waits <= slab_waits + 1'b1;
+  end
+
+  always_ff @(posedge conversions_clk) begin
+    if (!rst_n)
       conversions <= '0;
+    else
+      conversions <= conversions + 1'b1;
+  end
+
+  always_ff @(posedge blocks_clk) begin
+    if (!rst_n)
       blocks_done <= '0;
-    end else begin
-      if (slab_wait)
-        slab_waits <= slab_waits + 1'b1;
-      if (slab_take)
-        conversions <= conversions + 1'b1;
-      if (retire)
-        blocks_done <= blocks_done + 1'b1;
-    end
+    else
+      blocks_done <= blocks_done + 1'b1;
   end
 
   // REGISTER CHAIN

@@ -61,6 +61,7 @@ module slice_accumulate
   logic [POSITIONS-1:0]          forward_match;
   logic [LANES-1:0][POSITIONS-1:0] a0_select;
   logic [LANES-1:0][31:0]        a0_forward;
+  logic                          a0_clk;
 
   // A1 TO A5
   logic [STAGES:1]               stage_valid;
@@ -177,17 +178,27 @@ module slice_accumulate
   // A stalled op sees its hazards move one stage down each cycle, with a bubble behind it
   always_ff @(posedge clk) begin
     if (p_advance) begin
-      a0_row <= p_row;
-      a0_start <= p_start;
-      a0_lanes <= p_lanes;
-      a0_values <= p_values;
-      a0_positions <= p_positions;
       a0_hazard <= p_hazard;
       a0_row_valid <= p_row_valid;
     end else begin
       a0_hazard <= {a0_hazard[STAGES-1:1], 1'b0};
       a0_row_valid <= a0_row_valid | written(a0_row, write_row, write_banks);
     end
+  end
+
+  clock_gate u_a0_gate (
+    .clk         (clk),
+    .enable      (p_advance),
+    .test_enable (scan_en),
+    .gated_clk   (a0_clk)
+  );
+
+  always_ff @(posedge a0_clk) begin
+    a0_row <= p_row;
+    a0_start <= p_start;
+    a0_lanes <= p_lanes;
+    a0_values <= p_values;
+    a0_positions <= p_positions;
   end
 
   // A read sampled on the edge of a write to its row returns the old word, so such words are taken
@@ -306,16 +317,37 @@ module slice_accumulate
   end
 
   // ROW VALID BITS
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      for (int row = 0; row < ROWS; row++)
-        row_valid[row] <= '0;
-    end else begin
-      if (write_banks != '0)
-        row_valid[write_row] <= row_valid[write_row] | write_banks;
-      if (clear)
+  for (genvar slab = 0; slab < SLABS; slab++) begin : g_slab_rows
+    logic             slab_clk;
+    logic             write_here;
+    logic             clear_here;
+    logic [BANKS-1:0] valid [1 << GROUP_BITS];
+
+    assign write_here = write_banks != '0 && slab_of(write_row) == SLAB_BITS'(slab);
+    assign clear_here = clear && clear_slab == SLAB_BITS'(slab);
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (!rst_n || write_here || clear_here),
+      .test_enable (scan_en),
+      .gated_clk   (slab_clk)
+    );
+
+    always_ff @(posedge slab_clk) begin
+      if (!rst_n) begin
         for (int group = 0; group < (1 << GROUP_BITS); group++)
-          row_valid[{clear_slab, GROUP_BITS'(group)}] <= '0;
+          valid[group] <= '0;
+      end else begin
+        if (write_here)
+          valid[GROUP_BITS'(write_row)] <= valid[GROUP_BITS'(write_row)] | write_banks;
+        if (clear_here)
+          for (int group = 0; group < (1 << GROUP_BITS); group++)
+            valid[group] <= '0;
+      end
+    end
+
+    for (genvar group = 0; group < (1 << GROUP_BITS); group++) begin : g_group
+      assign row_valid[{SLAB_BITS'(slab), GROUP_BITS'(group)}] = valid[group];
     end
   end
 

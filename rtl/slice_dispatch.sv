@@ -8,6 +8,7 @@ module slice_dispatch
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   scan_en,
 
   input  logic                   head_valid,
   output logic                   head_pop,
@@ -67,6 +68,7 @@ module slice_dispatch
   } dispatch_state_t;
 
   // HELD BEAT
+  logic                          held_clk;
   logic                          held_valid;
   logic [63:0]                   held_data;
   logic [13:0]                   held_tag;
@@ -152,7 +154,15 @@ module slice_dispatch
       held_valid <= head_valid;
   end
 
-  always_ff @(posedge clk) begin
+  // The gate opens on head_valid, because head_pop waits for consume, which settles late.
+  clock_gate u_held_gate (
+    .clk         (clk),
+    .enable      (head_valid),
+    .test_enable (scan_en),
+    .gated_clk   (held_clk)
+  );
+
+  always_ff @(posedge held_clk) begin
     if (head_pop) begin
       held_data <= head_data;
       held_tag <= head_tag;
@@ -388,30 +398,58 @@ module slice_dispatch
   end
 
   // SLOT TABLE
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      for (int slot = 0; slot < SLOTS; slot++) begin
-        slot_is_slab[slot] <= 1'b0;
-        slot_count[slot] <= '0;
-        slot_room[slot] <= '0;
-      end
-    end else begin
-      if (open_write || append) begin
-        slot_count[held_slot] <= current_count + (append ? COUNT_BITS'(entries) : '0);
-        slot_room[held_slot] <= current_room - (append ? COUNT_BITS'(entries) : '0);
-      end
-      if (open_write)
-        slot_is_slab[held_slot] <= 1'b0;
-      if (state == TAKE)
-        slot_is_slab[convert_slot] <= 1'b1;
-    end
-  end
+  // A slot's gate opens while a beat of the slot is held or the slot converts. open_write and
+  // append settle late, after the slot table read and op_ready, so they stay inside as write
+  // conditions.
+  for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot
+    logic                  slot_clk;
+    logic                  held_here;
+    logic                  take_here;
+    logic [13:0]           tag;
+    logic                  is_slab;
+    logic [SLAB_BITS-1:0]  slab;
+    logic [COUNT_BITS-1:0] count;
+    logic [COUNT_BITS-1:0] room;
 
-  always_ff @(posedge clk) begin
-    if (open_write)
-      slot_tag[held_slot] <= held_tag;
-    if (state == TAKE)
-      slot_slab[convert_slot] <= free_slab;
+    assign held_here = held_slot == SLOT_BITS'(slot);
+    assign take_here = state == TAKE && convert_slot == SLOT_BITS'(slot);
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (!rst_n || (held_valid && held_here) || take_here),
+      .test_enable (scan_en),
+      .gated_clk   (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      if (!rst_n) begin
+        is_slab <= 1'b0;
+        count <= '0;
+        room <= '0;
+      end else begin
+        if ((open_write || append) && held_here) begin
+          count <= current_count + (append ? COUNT_BITS'(entries) : '0);
+          room <= current_room - (append ? COUNT_BITS'(entries) : '0);
+        end
+        if (open_write && held_here)
+          is_slab <= 1'b0;
+        if (take_here)
+          is_slab <= 1'b1;
+      end
+    end
+
+    always_ff @(posedge slot_clk) begin
+      if (open_write && held_here)
+        tag <= held_tag;
+      if (take_here)
+        slab <= free_slab;
+    end
+
+    assign slot_tag[slot] = tag;
+    assign slot_is_slab[slot] = is_slab;
+    assign slot_slab[slot] = slab;
+    assign slot_count[slot] = count;
+    assign slot_room[slot] = room;
   end
 
   assign lookup_tag = slot_tag[lookup_slot];

@@ -9,6 +9,7 @@ module slice_drain
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 scan_en,
 
   input  logic                 complete_valid,
   input  logic [SLOT_BITS-1:0] complete_slot,
@@ -69,6 +70,8 @@ module slice_drain
   logic                        sent_valid;    // read data arrives for a drain beat
   logic                        sent_first;
   logic                        sent_last;
+  logic                        fifo_clk;
+  logic                        output_clk;
 
   // COMPLETION FIFO
   always_ff @(posedge clk) begin
@@ -78,10 +81,15 @@ module slice_drain
       fifo_write <= fifo_write + 1'b1;
   end
 
-  always_ff @(posedge clk) begin
-    if (complete_valid)
-      fifo[fifo_write[SLOT_BITS-1:0]] <= complete_slot;
-  end
+  clock_gate u_fifo_gate (
+    .clk         (clk),
+    .enable      (complete_valid),
+    .test_enable (scan_en),
+    .gated_clk   (fifo_clk)
+  );
+
+  always_ff @(posedge fifo_clk)
+    fifo[fifo_write[SLOT_BITS-1:0]] <= complete_slot;
 
   assign fifo_empty = fifo_write == fifo_read;
   assign lookup_slot = fifo[fifo_read[SLOT_BITS-1:0]];
@@ -176,13 +184,18 @@ module slice_drain
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (sent_valid) begin
-      drain_data <= read_word;
-      drain_tag <= tag;
-      drain_first <= sent_first;
-      drain_last <= sent_last;
-    end
+  clock_gate u_output_gate (
+    .clk         (clk),
+    .enable      (sent_valid),
+    .test_enable (scan_en),
+    .gated_clk   (output_clk)
+  );
+
+  always_ff @(posedge output_clk) begin
+    drain_data <= read_word;
+    drain_tag <= tag;
+    drain_first <= sent_first;
+    drain_last <= sent_last;
   end
 
 endmodule
