@@ -328,6 +328,16 @@ slice        A0 stage of the accumulator    86        ``p_advance``
 slice        counters, one gate each        96        the counted event, or fewer
                                                       than two free slabs for
                                                       ``slab_waits``
+front end    directory slot counts, one     1,152     a lookup of the slice in the
+             gate a slice                             compare stage
+front end    slot marks of the beat         640       a beat to one of the group's
+             outputs, one gate a group of             slots
+             eight slots
+front end    contribution slots, one gate a 160       ``result_valid`` of the port
+             port
+front end    free maps, one gate a slice    128       a release, or a lookup of the
+                                                      slice in the compare stage
+front end    counters, one gate each        96        the counted event
 ============ ============================== ========= ==============================
 
 Timing budgets

@@ -4,6 +4,7 @@ module frontend_beat_output
 (
   input  logic                      clk,
   input  logic                      rst_n,
+  input  logic                      scan_en,
 
   // HELD HEADS
   input  logic [PORTS-1:0]          sent_port,     // one-hot, the beat's port
@@ -31,6 +32,8 @@ module frontend_beat_output
   output logic                      beat_final,
   output logic [5:0]                beat_threshold
 );
+
+  localparam int GROUP_SLOTS = 8;        // slots behind one clock gate
 
   logic                  valid;
   logic [63:0]           data;
@@ -74,19 +77,35 @@ module frontend_beat_output
   // SLOT STATE
   // Both marks return to zero with the final beat, ready for the next block
   // in the slot.
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      last_beats <= '0;
-      opened <= '0;
-    end else begin
-      for (int index = 0; index < SLOTS; index++) begin
-        if (valid && sent_slot == 5'(index)) begin
-          opened[index] <= !finishing;
-          if (sent_last)
-            last_beats[index] <= finishing ? 4'd0 : last_beats[index] + 4'd1;
+  for (genvar group = 0; group < SLOTS / GROUP_SLOTS; group++) begin : g_group
+    logic                        group_clk;
+    logic [GROUP_SLOTS-1:0][3:0] group_last_beats;
+    logic [GROUP_SLOTS-1:0]      group_opened;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (!rst_n || (valid && sent_slot / 5'(GROUP_SLOTS) == 5'(group))),
+      .test_enable (scan_en),
+      .gated_clk   (group_clk)
+    );
+
+    always_ff @(posedge group_clk) begin
+      if (!rst_n) begin
+        group_last_beats <= '0;
+        group_opened <= '0;
+      end else begin
+        for (int index = 0; index < GROUP_SLOTS; index++) begin
+          if (valid && sent_slot == 5'(group * GROUP_SLOTS + index)) begin
+            group_opened[index] <= !finishing;
+            if (sent_last)
+              group_last_beats[index] <= finishing ? 4'd0 : group_last_beats[index] + 4'd1;
+          end
         end
       end
     end
+
+    assign last_beats[group * GROUP_SLOTS +: GROUP_SLOTS] = group_last_beats;
+    assign opened[group * GROUP_SLOTS +: GROUP_SLOTS] = group_opened;
   end
 
   // OUTPUT REGISTERS

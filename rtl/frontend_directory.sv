@@ -9,6 +9,7 @@ module frontend_directory
 ) (
   input  logic                              clk,
   input  logic                              rst_n,
+  input  logic                              scan_en,
   output logic                              sweep_done,
 
   // LOOKUP REQUESTS
@@ -112,7 +113,6 @@ module frontend_directory
   logic [4:0]                counted_slot;
   logic                      counted_last;
 
-  logic [SLICES-1:0][SLOTS-1:0][3:0] remaining;   // lookups still to come
   logic [SLICES-1:0][SLOTS-1:0]      last_lookup; // the next lookup closes the entry
   logic [SLICES-1:0][SLOTS-1:0][3:0] expected;
 
@@ -342,21 +342,38 @@ module frontend_directory
     counted_slot <= update_slot;
   end
 
-  always_ff @(posedge clk) begin
-    for (int target = 0; target < SLICES; target++) begin
+  // Each slice's counts have a gate that opens on a lookup of the slice in the
+  // compare stage, because count_write settles late behind the closing flags.
+  for (genvar target = 0; target < SLICES; target++) begin : g_counts
+    logic                  counts_clk;
+    logic [SLOTS-1:0][3:0] slice_remaining;     // lookups still to come
+    logic [SLOTS-1:0]      slice_last_lookup;
+    logic [SLOTS-1:0][3:0] slice_expected;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (compare_valid && slice == SLICE_BITS'(target)),
+      .test_enable (scan_en),
+      .gated_clk   (counts_clk)
+    );
+
+    always_ff @(posedge counts_clk) begin
       for (int slot = 0; slot < SLOTS; slot++) begin
-        if (count_write && slice == SLICE_BITS'(target) && update_slot == 5'(slot)) begin
+        if (count_write && update_slot == 5'(slot)) begin
           if (allocate) begin
-            remaining[target][slot] <= compare_expected;
-            last_lookup[target][slot] <= compare_expected == 4'd1;
-            expected[target][slot] <= compare_expected;
+            slice_remaining[slot] <= compare_expected;
+            slice_last_lookup[slot] <= compare_expected == 4'd1;
+            slice_expected[slot] <= compare_expected;
           end else begin
-            remaining[target][slot] <= remaining[target][slot] - 1'b1;
-            last_lookup[target][slot] <= remaining[target][slot] == 4'd2;
+            slice_remaining[slot] <= slice_remaining[slot] - 1'b1;
+            slice_last_lookup[slot] <= slice_remaining[slot] == 4'd2;
           end
         end
       end
     end
+
+    assign last_lookup[target] = slice_last_lookup;
+    assign expected[target] = slice_expected;
   end
 
   assign slot_expected = expected;
@@ -366,6 +383,8 @@ module frontend_directory
     frontend_free_slots u_free_slots (
       .clk            (clk),
       .rst_n          (rst_n),
+      .scan_en        (scan_en),
+      .deciding       (compare_valid && slice == SLICE_BITS'(index)),
       .allocate       (allocate && slice == SLICE_BITS'(index)),
       .release_valid  (release_valid[index]),
       .release_slot   (release_slot[index]),

@@ -6,7 +6,9 @@ module frontend_free_slots
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 scan_en,
 
+  input  logic                 deciding,        // a lookup of this slice is in the compare stage
   input  logic                 allocate,        // takes free_slot
   input  logic                 release_valid,
   input  logic [SLOT_BITS-1:0] release_slot,
@@ -28,9 +30,18 @@ module frontend_free_slots
   logic                 allocated;
   logic [SLOT_BITS-1:0] allocated_slot;
   logic                 use_second;
+  logic                 map_clk;
 
   // MAP
-  always_ff @(posedge clk) begin
+  // The gate opens on deciding, because allocate settles late behind the directory's hit logic.
+  clock_gate u_map_gate (
+    .clk         (clk),
+    .enable      (!rst_n || release_valid || deciding),
+    .test_enable (scan_en),
+    .gated_clk   (map_clk)
+  );
+
+  always_ff @(posedge map_clk) begin
     if (!rst_n)
       free_map <= '1;
     else

@@ -89,6 +89,7 @@ module frontend_port
   logic [13:0]             contribution_tag [PORT_QUEUE_BEATS];
   logic [3:0]              contribution_expected [PORT_QUEUE_BEATS];
   logic [4:0]              contribution_slot [PORT_QUEUE_BEATS];
+  logic                    slot_clk;
 
   // PORT REGISTERS
   always_ff @(posedge clk) begin
@@ -222,9 +223,17 @@ module frontend_port
     end
   end
 
+  clock_gate u_slot_gate (
+    .clk         (clk),
+    .enable      (result_valid),
+    .test_enable (scan_en),
+    .gated_clk   (slot_clk)
+  );
+
+  always_ff @(posedge slot_clk)
+    contribution_slot[lookup_pointer[POINTER_BITS-1:0]] <= result_slot;
+
   always_ff @(posedge clk) begin
-    if (result_valid)
-      contribution_slot[lookup_pointer[POINTER_BITS-1:0]] <= result_slot;
     if (head_leaves)
       current_slot <= contribution_slot[pop_pointer[POINTER_BITS-1:0]];
   end

@@ -4,6 +4,7 @@ module frontend_registers
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // CHAIN
   input  logic        regs_in_valid,
@@ -43,6 +44,9 @@ module frontend_registers
   logic [31:0] set_waits;
   logic [31:0] slot_waits;
   logic [31:0] contributions;
+  logic        set_waits_clk;
+  logic        slot_waits_clk;
+  logic        contributions_clk;
 
   // INPUT REGISTERS
   always_ff @(posedge clk) begin
@@ -75,21 +79,53 @@ module frontend_registers
 
   // REGISTERS
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n)
       threshold_value <= 6'(THRESHOLD_RESET);
+    else if (here && request_write && request_address[3:0] == THRESHOLD_OFFSET)
+      threshold_value <= request_data[5:0];
+  end
+
+  // COUNTERS
+  clock_gate u_set_waits_gate (
+    .clk         (clk),
+    .enable      (!rst_n || set_waiting),
+    .test_enable (scan_en),
+    .gated_clk   (set_waits_clk)
+  );
+
+  clock_gate u_slot_waits_gate (
+    .clk         (clk),
+    .enable      (!rst_n || slot_waiting),
+    .test_enable (scan_en),
+    .gated_clk   (slot_waits_clk)
+  );
+
+  clock_gate u_contributions_gate (
+    .clk         (clk),
+    .enable      (!rst_n || contribution_counted),
+    .test_enable (scan_en),
+    .gated_clk   (contributions_clk)
+  );
+
+  always_ff @(posedge set_waits_clk) begin
+    if (!rst_n)
       set_waits <= '0;
+    else
+      set_waits <= set_waits + 1'b1;
+  end
+
+  always_ff @(posedge slot_waits_clk) begin
+    if (!rst_n)
       slot_waits <= '0;
+    else
+      slot_waits <= slot_waits + 1'b1;
+  end
+
+  always_ff @(posedge contributions_clk) begin
+    if (!rst_n)
       contributions <= '0;
-    end else begin
-      if (here && request_write && request_address[3:0] == THRESHOLD_OFFSET)
-        threshold_value <= request_data[5:0];
-      if (set_waiting)
-        set_waits <= set_waits + 1'b1;
-      if (slot_waiting)
-        slot_waits <= slot_waits + 1'b1;
-      if (contribution_counted)
-        contributions <= contributions + 1'b1;
-    end
+    else
+      contributions <= contributions + 1'b1;
   end
 
   assign threshold = threshold_value > 6'(SLOTS) ? 6'(SLOTS) : threshold_value;

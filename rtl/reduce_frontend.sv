@@ -237,6 +237,7 @@ module reduce_frontend
   frontend_directory u_directory (
     .clk                  (core_clk),
     .rst_n                (rst_n),
+    .scan_en              (scan_en),
     .sweep_done           (sweep_done),
     .request              (lookup_request),
     .request_tag          (lookup_tag),
@@ -283,6 +284,7 @@ module reduce_frontend
     frontend_beat_output u_beat_output (
       .clk            (core_clk),
       .rst_n          (rst_n),
+      .scan_en        (scan_en),
       .sent_port      (sent_port[slice]),
       .sent_slot      (sent_slot[slice]),
       .sent_last      (sent_last[slice]),
@@ -324,6 +326,7 @@ module reduce_frontend
   frontend_registers u_registers (
     .clk                  (core_clk),
     .rst_n                (rst_n),
+    .scan_en              (scan_en),
     .regs_in_valid        (regs_in_valid),
     .regs_in_write        (regs_in_write),
     .regs_in_done         (regs_in_done),
