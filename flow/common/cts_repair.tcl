@@ -113,6 +113,12 @@ dict for {inst_name pin_names} $srams {
 global_connect
 detailed_placement
 
+# SCAN ORDER
+# The top orders its own tails in scan_order.tcl.
+if {$::env(DESIGN_NAME) ne "reduce_top"} {
+  source [file join [file dirname [info script]] scan_tree_order.tcl]
+}
+
 # SRAM CLOCK GATES
 source [file join [file dirname [info script]] sram_gates.tcl]
 
