@@ -15,10 +15,13 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 25
 # estimate of the port paths.
 export SETUP_SLACK_MARGIN = 20
 
-# A block's hold reads 4 to 6 ps worse in flat timing at the top than alone,
-# and the scan paths lost up to 6 ps more from the global route estimate to
-# extraction, so repair aims at 15 ps.
-export HOLD_SLACK_MARGIN = 15
+# Hold repair before routing covers the drift of hold slack from the
+# estimate to extraction at FF. On the release 1.1 layouts its 99th
+# percentile from global route to the final extraction was 4.1 ps in the
+# slice, 4.7 in the front end and 5.2 at the top (specification, Timing
+# budgets). The few endpoints beyond it are repaired again on extracted
+# wires after routing.
+export HOLD_SLACK_MARGIN = 5
 
 # ROUTING
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 3
