@@ -267,7 +267,8 @@ foreach start $starts order $orders latch $latches {
     incr hops [tree_distance [tree_center [lindex $order [expr {$k - 1}]]] [tree_center [lindex $order $k]]]
   }
 
-  # The latch moves beside the chain's new last flop.
+  # The latch stays where it is. It is clocked from the clock port's net,
+  # ahead of the tree, and moved away it took 150 ps more clock latency.
   set data [$latch findITerm D]
   set old [$data getNet]
   $data disconnect
@@ -276,8 +277,6 @@ foreach start $starts order $orders latch $latches {
     tree_prune [$driver getInst]
   }
   $data connect $net
-  $latch setLocation {*}[[lindex $order end] getLocation]
-  $latch setPlacementStatus PLACED
 }
 set new_changes [tree_leaf_changes $orders]
 
