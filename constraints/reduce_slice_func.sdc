@@ -30,19 +30,10 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 set budget [expr {0.75 * $period}]
 
-# Every input but the front end's ingress and the scan inputs is launched by
-# a register in another partition or the top, whose clock to output at FF is
-# at least 20 ps, so that much is taken as the least delay outside. The scan
-# inputs keep 0 as in shift.
-set least 20
-
-proc budget_inputs {ports {minimum ""}} {
-  upvar outside outside budget budget least least
-  if {$minimum eq ""} {
-    set minimum $least
-  }
+proc budget_inputs {ports} {
+  upvar outside outside budget budget
   set_input_delay {*}$outside -max $budget $ports
-  set_input_delay {*}$outside -min $minimum $ports
+  set_input_delay {*}$outside -min 0 $ports
 }
 
 proc budget_outputs {ports} {
@@ -70,6 +61,6 @@ budget_outputs [get_ports regs_out_*]
 # scan chains
 # Each chain ends on a lockup latch that opens on the falling edge, so its
 # output gets a quarter of the period outside instead of three quarters.
-budget_inputs [get_ports scan_in*] 0
+budget_inputs [get_ports scan_in*]
 set_output_delay {*}$outside -max [expr {0.25 * $period}] [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]

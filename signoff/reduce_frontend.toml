@@ -17,7 +17,7 @@ load_ff = 10
 
 [[timing.port]]
 name = "*"
-input_pct = [2.0, 75.0]             # -min 20 ps on inputs launched by a register outside
+input_pct = [0.0, 75.0]
 output_pct = [0.0, 75.0]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10
