@@ -24,7 +24,7 @@ proc tree_driver {net} {
 }
 
 proc tree_is_buffer {inst} {
-  return [regexp {^(BUF|HB)} [[$inst getMaster] getName]]
+  return [regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]
 }
 
 proc tree_clock_input {inst} {
@@ -55,6 +55,9 @@ proc tree_prune {inst} {
     return
   }
   set net [[$inst findITerm Y] getNet]
+  if {$net in $::scan_kept_nets} {
+    return
+  }
   if {$net ne "NULL" && ([llength [$net getBTerms]] || [llength [$net getITerms]] > 1)} {
     return
   }
@@ -118,22 +121,69 @@ proc tree_leaf_changes {chains} {
   return $changes
 }
 
+# Next scan flop or the lockup latch on the path from net, through buffers
+proc tree_next {net latch} {
+  set nets [list $net]
+  while {[llength $nets]} {
+    set hop [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$hop getITerms] {
+      set inst [$iterm getInst]
+      set pin [[$iterm getMTerm] getName]
+      if {$inst eq $latch && $pin eq "D"} {
+        return [list latch $hop]
+      } elseif {$pin eq "SI" && [string match SDFH* [[$inst getMaster] getName]]} {
+        return [list flop $inst]
+      } elseif {[tree_is_buffer $inst] && [$iterm isInputSignal]} {
+        lappend nets [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  return ""
+}
+
 # CHAINS
+# Each chain is traced in the database from its scan input to its lockup
+# latch, so that the step can run again on a placed database.
 set members_file $::env(REPORTS_DIR)/scan_chains.txt
 set report_file $::env(REPORTS_DIR)/scan_chains.rpt
-set file [open $members_file]
-set lines [split [string trim [read $file]] \n]
-close $file
 set chains [dict create]
-foreach line $lines {
-  lassign $line index position name
-  set flop [$block findInst $name]
-  if {$flop eq "NULL"} {
-    utl::error FLW 186 "Chain $index member $name is not in the design."
+set starts {}
+set latches {}
+set index 0
+while {[set port [$block findBTerm "scan_in\[$index\]"]] ne "NULL"} {
+  set latch [$block findInst "scan_lockup_$index"]
+  if {$latch eq "NULL"} {
+    utl::error FLW 187 "Chain $index has no lockup latch."
   }
-  dict lappend chains $index $flop
+  set flops {}
+  set net [$port getNet]
+  set start ""
+  while {1} {
+    set next [tree_next $net $latch]
+    if {$next eq ""} {
+      utl::error FLW 186 "Chain $index breaks after [llength $flops] flops."
+    }
+    lassign $next kind object
+    if {$kind eq "latch"} {
+      break
+    }
+    if {$start eq ""} {
+      set start [[$object findITerm SI] getNet]
+    }
+    lappend flops $object
+    set net [[$object findITerm QN] getNet]
+  }
+  if {![llength $flops]} {
+    utl::error FLW 186 "Chain $index has no flops."
+  }
+  dict set chains $index $flops
+  lappend starts $start
+  lappend latches $latch
+  incr index
 }
 set indices [lsort -integer [dict keys $chains]]
+set ::scan_kept_nets $starts
 set old_changes [tree_leaf_changes [dict values $chains]]
 
 # Units of one flop, or a synchronizer's two stages
@@ -153,24 +203,6 @@ dict for {index flops} $chains {
     lappend units $unit
     dict set unit_of $flop $unit
   }
-}
-
-# Ends of each chain: the net that feeds its first scan input, past buffers
-# that serve that input alone, and the lockup latch at its end.
-set starts {}
-set latches {}
-foreach index $indices {
-  set net [[[lindex [dict get $chains $index] 0] findITerm SI] getNet]
-  while {[set driver [tree_driver $net]] ne "" && [tree_is_buffer [$driver getInst]]
-         && [llength [$net getITerms]] == 2 && ![llength [$net getBTerms]]} {
-    set net [[[$driver getInst] findITerm A] getNet]
-  }
-  lappend starts $net
-  set latch [$block findInst "scan_lockup_$index"]
-  if {$latch eq "NULL"} {
-    utl::error FLW 187 "Chain $index has no lockup latch."
-  }
-  lappend latches $latch
 }
 
 # CLOCK TREE
