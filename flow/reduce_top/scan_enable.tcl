@@ -124,10 +124,21 @@ while {[llength $nets]} {
 }
 
 # LEAVES
+# A bin that the monitor keep-out crosses can hold pins on two sides of it,
+# and their leaf was wired round the keep-out over a slice. Such a bin is
+# split by the side of the keep-out that each pin lies on.
+set keep_out [[lindex [$block getBlockages] 0] getBBox]
 set bins [dict create]
 foreach iterm $pins {
   lassign [$iterm getAvgXY] found x y
-  dict lappend bins [list [expr {$x / $bin_x}] [expr {$y / $bin_y}]] [list $iterm $x $y]
+  set column [expr {$x / $bin_x}]
+  set row [expr {$y / $bin_y}]
+  set key [list $column $row]
+  if {($column + 1) * $bin_x > [$keep_out xMin] && $column * $bin_x < [$keep_out xMax]
+      && ($row + 1) * $bin_y > [$keep_out yMin] && $row * $bin_y < [$keep_out yMax]} {
+    lappend key [expr {$x < [$keep_out xMin] ? "west" : $x > [$keep_out xMax] ? "east" : $y < [$keep_out yMin] ? "south" : "north"}]
+  }
+  dict lappend bins $key [list $iterm $x $y]
 }
 set leaves {}
 set index 0
