@@ -5,7 +5,11 @@ Each row is a case that failed against the plan, with the fix now in the
 specification and the testbench run or flow run that covers it. R1 to R12 come
 from the first review of the plan and R13 to R18 from a second reading of the
 fixed plan. E1 to E8 come from the review of the saturation ECO's plan, which
-was given the requirements and the plan alone.
+was given the requirements and the plan alone. G1 to G10 come from the
+review of the clock gates of release 1.2, which was given the specification
+and the change alone and worked concrete cases through them (a gated SRAM
+read in the cycle after its last access, a gate's enable in scan shift,
+reset during a gated cycle, registered stand-ins for late enables).
 
 .. list-table::
    :header-rows: 1
@@ -234,3 +238,85 @@ was given the requirements and the plan alone.
      - The compare is written as ``>= 0x7F7F0001``, whose mutant misses the
        sum one ulp over the limit.
      - saturate (chain 0, 7F7F + 7380)
+   * - G1
+     - The free map's gate opens on ``deciding``. If the map took an
+       allocation only from the registered ``allocated``, a lookup in the
+       next cycle of another slice would leave the gate shut and the slot
+       free, and it would be handed out twice.
+     - none
+     - No failure: the map is written on ``allocate`` itself, and
+       ``allocate`` of a slice implies ``deciding`` of that slice in the same
+       cycle (both come from ``compare_valid`` and the slice index).
+     - directory, workload; ports traced cycle for cycle against the
+       ungated RTL on every run
+   * - G2
+     - The scan reorder read the member list that its own first run had
+       rewritten. A second run of the tree stage on the placed database
+       would have hung chains on the wrong nets with a correct-looking
+       report.
+     - moderate
+     - Each chain is traced in the database from its scan input to its
+       lockup latch. The start net and the port buffer are kept.
+     - scan shift run on the routed slice and front end
+   * - G3
+     - An SRAM gate with no feed early enough falls back to the highest feed
+       and largest gate, and the choice is made at SS alone, before
+       legalization.
+     - moderate
+     - Every gate found a feed at its first or second net in the release
+       runs (log lines FLW-0166), with the SRAM clocked 3 to 15 ps before
+       its register at SS. Hold at FF is repaired with the other endpoints.
+       The fallback stays, and the log is read at each run.
+     - tree stage logs, hold slack at FF
+   * - G4
+     - An SRAM gate's enable must meet the gate's setup one leaf buffer
+       ahead of the SRAM, and a late chip enable (the list SRAMs' append)
+       could fail where it met the macro's own setup.
+     - moderate
+     - The gating checks were read at global route: the worst was +139.9 ps
+       in the slice (list SRAM) and +405.9 ps in the front end.
+     - slack of every level (gating checks are setup endpoints)
+   * - G5
+     - The A0 stage's gate opens on ``p_advance``, the stall decision behind
+       the hazard compare.
+     - minor
+     - Left as it is. Setup is met at every level with the gate, and the
+       stage's gating check is among the endpoints timed.
+     - slack of ``reduce_slice``
+   * - G6
+     - A lockup latch moved to its chain's new last flop stretched its clock
+       net across the partition.
+     - moderate
+     - Each latch stays where it was placed. The first trial showed the
+       fault (setup -128 ps at ``scan_out[7]``).
+     - slack of ``reduce_slice``, run record "Power recovery for release 1.2"
+   * - G7
+     - An SRAM gate is found by its loads being blocks, which at the top
+       would also take a gate in front of a partition.
+     - minor
+     - No gate drives a partition's clock pin, and the count of gates taken
+       off the tree is logged (FLW-0164: 10 a slice, 2 in the front end, 2
+       at the top).
+     - tree stage logs
+   * - G8
+     - The reorder's handling of a synchronizer pair at a cut would shorten
+       one chain and lengthen another.
+     - minor
+     - No partition chain holds a synchronizer, so the case does not arise.
+       The chain report is written from the traced chains.
+     - scan shift run
+   * - G9
+     - ``scan_en`` might not reach the new gates in ``frontend_port`` and
+       ``slice_accumulate``.
+     - minor
+     - No failure: both modules already had the port for their older gates.
+     - scan shift run, four-state reset check
+   * - G10
+     - The specification said every enable is low during reset, and gave the
+       clock pins' energy per edge where the power check counts about
+       2.8 mW a pin.
+     - minor
+     - Wording mended: an enable may stay high until the registers that
+       drive it are reset, and the pin power is given as the check counts
+       it.
+     - specification, Clock distribution and Power

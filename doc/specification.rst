@@ -608,14 +608,17 @@ Wrapper              Gates Enable                       Where
   pin and fed from the input net of the leaf buffer of the nearest ungated
   register, or a net further up. The smallest gate and the lowest net that
   clock the SRAM no later than that register at SS are kept. The gating
-  check then has a cycle less that leaf buffer's delay.
+  check then has a cycle less the delay from the feed to the leaf.
 - No register lies behind these gates, so their test enable is tied low. In
   ``shift`` each gate follows the chip enable that the shifting flops give,
   and the SRAM may be read or written in shift cycles as it was when it was
   clocked on every edge. No test reads an SRAM's contents after shift.
 - The gate's latch has no reset. It takes the enable in the first low phase
-  of the clock. During reset every enable is low except the directory's
-  sweep, which clocks the directory SRAMs as it writes them.
+  of the clock. An enable may stay high in the first cycles of reset, until
+  the registers that drive it are reset, and an access then is harmless as
+  in release 1.1, because the valid bits, counts and the directory's sweep
+  after reset cover every word. The sweep clocks the directory SRAMs as it
+  writes them.
 
 ``scan_en`` has a tree of its own, built after placement: each leaf buffer
 drives at most 24 pins in a 30 x 15 um bin, and the branches above split in
@@ -653,8 +656,9 @@ Power is judged on the sustained dense workload of the testbench, by the
 sign-off power check on the final netlists with extracted parasitics at the
 typical corner. Each partition counts with its own run, and the top adds its
 own cells and SRAMs. The array power of each SRAM is the figure of the memory
-table, added to each instance whatever its activity. Its clock pins draw the
-Liberty's 1.35 pJ on every rising edge that reaches them.
+table, added to each instance whatever its activity. By the Liberty's
+internal power each clock pin draws about 2.8 mW at 1 GHz on every cycle
+whose edge reaches it, enabled or not.
 
 Release 1.1 drew 309.6 mW. The breakdown below is from the power check run
 on the release 1.1 layouts rebuilt at commit f3aaef4 (one check per level,
