@@ -6,4 +6,10 @@ source [file join [file dirname [info script]] .. common sram_pins.tcl]
 set_routing_layers -signal M2-M7 -clock M5-M7
 
 # LAYER ADJUSTMENTS
-set_global_routing_layer_adjustment M2-M7 0.25
+# M6 runs over the slices, where it reaches no cell pin, and the grid's via
+# stacks on the slices' inner straps are blockages already. A reserve there
+# only pushed the west to east buses round the keep-out's corners, where
+# release 1.1 had 317 of its 397 tracks of overflow, so M6 keeps none.
+set_global_routing_layer_adjustment M2-M5 0.25
+set_global_routing_layer_adjustment M6 0.0
+set_global_routing_layer_adjustment M7 0.25
