@@ -2,7 +2,7 @@
 
 SHELL := /bin/bash
 .DELETE_ON_ERROR:
-.PHONY: all test ci unit unit-broken signoff signoff-partitions clock-figures model views clean
+.PHONY: all test ci unit unit-broken signoff signoff-partitions clock-figures hold-buffers model views clean
 
 BUILD ?= build
 THREADS ?= 4
@@ -122,7 +122,7 @@ signoff:
 	$(MAKE) --no-print-directory gds-reduce_top_sat FLOW_THREADS=$(TOP_THREADS)
 	$(MAKE) --no-print-directory signoff-reduce_top_sat SIGNOFF_JOBS=14
 	$(MAKE) -k --no-print-directory scan-shift scan-shift-cases x-check x-check-cases flat-timing check-levels \
-	  clock-figures scan-shift-sat x-check-sat flat-timing-sat check-slvt-sat > $(BUILD)/signoff/scripts.log 2>&1; \
+	  clock-figures hold-buffers scan-shift-sat x-check-sat flat-timing-sat check-slvt-sat > $(BUILD)/signoff/scripts.log 2>&1; \
 	  echo $$? > $(BUILD)/signoff/scripts.status; grep -E '^(PASS|FAIL) |passed, ' $(BUILD)/signoff/scripts.log
 	$(MAKE) --no-print-directory views FLOW_THREADS=$(TOP_THREADS)
 	@grep -H '^SIGNOFF' $(foreach level,$(SIGNOFF_LEVELS),$(BUILD)/signoff/$(level).log)
@@ -136,7 +136,13 @@ signoff:
 clock-figures:
 	$(MAKE) --no-print-directory clock-figures-reduce_top FIGURES_STAGE=4_cts FIGURES_MAX_SPREAD_PS=50
 	$(MAKE) --no-print-directory clock-figures-reduce_top FIGURES_STAGE=6_final \
-	  FIGURES_MAX_HOLD_BUFFERS=1000 FIGURES_MAX_SCAN_EN_SLEW_PS=288
+	  FIGURES_MAX_HOLD_BUFFERS=575 FIGURES_MAX_SCAN_EN_SLEW_PS=256
+
+# Hold buffers of each level's final database against the release bounds
+hold-buffers:
+	$(MAKE) --no-print-directory hold-buffers-reduce_slice HOLD_MAX_BUFFERS=1100
+	$(MAKE) --no-print-directory hold-buffers-reduce_frontend HOLD_MAX_BUFFERS=2300
+	$(MAKE) --no-print-directory hold-buffers-reduce_top HOLD_MAX_BUFFERS=575
 
 layout-%:
 	$(MAKE) --no-print-directory place-$*

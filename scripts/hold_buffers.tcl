@@ -222,6 +222,15 @@ if {[info exists env(HOLD_REPORT)] && $env(HOLD_REPORT) ne ""} {
   close $file
 }
 
+# BOUND
+if {[info exists env(HOLD_MAX_BUFFERS)] && $env(HOLD_MAX_BUFFERS) ne ""} {
+  if {$total_buffers > $env(HOLD_MAX_BUFFERS)} {
+    puts "FAIL  [$block getName]: $total_buffers hold buffers, over $env(HOLD_MAX_BUFFERS)"
+    exit 1
+  }
+  puts "PASS  [$block getName]: $total_buffers hold buffers, at most $env(HOLD_MAX_BUFFERS)"
+}
+
 # ENDPOINTS
 # One line an endpoint: class, hold slack, buffers counted to it, endpoint
 # and the startpoint of its worst hold path.
