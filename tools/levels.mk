@@ -118,6 +118,27 @@ clock-figures-reduce_top:
 	  test -s $(FIGURES_OUT).rpt || { tail -5 $(FIGURES_OUT).log; echo "no clock figures from $(FIGURES_STAGE)"; exit 1; }; \
 	  cat $(FIGURES_OUT).rpt; exit $$status
 
+# HOLD BUFFERS
+# The hold buffers of a level's final database, counted by the class of the
+# endpoint that each protects, at FF with the level's SPEF. With
+# HOLD_MAX_BUFFERS the target fails where the count is over it.
+HOLD_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+HOLD_LIBS_reduce_slice = $(HOLD_LIB_DIR)/fakeram_256x64.lib $(HOLD_LIB_DIR)/fakeregfile_128x64.lib
+HOLD_LIBS_reduce_frontend = $(HOLD_LIB_DIR)/fakeram7_256x34.lib
+HOLD_LIBS_reduce_top = $(HOLD_LIB_DIR)/fakeram_256x64.lib \
+  $(FLOW_BUILD)/reduce_slice/views/reduce_slice_fast.lib $(FLOW_BUILD)/reduce_frontend/views/reduce_frontend_fast.lib
+
+.PHONY: $(foreach level,reduce_slice reduce_frontend reduce_top,hold-buffers-$(level))
+hold-buffers-%:
+	test -f $(call FLOW_RESULTS,$*)/6_final.odb
+	HOLD_ODB=$(call FLOW_RESULTS,$*)/6_final.odb HOLD_SDC=$(call FLOW_RESULTS,$*)/6_final.sdc \
+	  HOLD_SPEF=$(call FLOW_RESULTS,$*)/6_final.spef HOLD_LIBS="$(HOLD_LIBS_$*)" \
+	  HOLD_MAX_BUFFERS=$(HOLD_MAX_BUFFERS) HOLD_REPORT=$(FLOW_BUILD)/$*/hold_buffers.rpt \
+	  $(LAYPNR) -threads 4 -exit -no_splash scripts/hold_buffers.tcl > $(FLOW_BUILD)/$*/hold_buffers.log 2>&1; \
+	  status=$$?; grep -E '^(PASS|FAIL) ' $(FLOW_BUILD)/$*/hold_buffers.log; \
+	  test -s $(FLOW_BUILD)/$*/hold_buffers.rpt || { tail -5 $(FLOW_BUILD)/$*/hold_buffers.log; exit 1; }; \
+	  cat $(FLOW_BUILD)/$*/hold_buffers.rpt; exit $$status
+
 # PARTITION VIEWS
 # From the routed database and its SPEF, one laypnr session a corner, each
 # from an SDC without set_driving_cell, so that no view takes the slow
