@@ -128,7 +128,6 @@ HOLD_LIBS_reduce_frontend = $(HOLD_LIB_DIR)/fakeram7_256x34.lib
 HOLD_LIBS_reduce_top = $(HOLD_LIB_DIR)/fakeram_256x64.lib \
   $(FLOW_BUILD)/reduce_slice/views/reduce_slice_fast.lib $(FLOW_BUILD)/reduce_frontend/views/reduce_frontend_fast.lib
 
-.PHONY: $(foreach level,reduce_slice reduce_frontend reduce_top,hold-buffers-$(level))
 hold-buffers-%:
 	test -f $(call FLOW_RESULTS,$*)/6_final.odb
 	HOLD_ODB=$(call FLOW_RESULTS,$*)/6_final.odb HOLD_SDC=$(call FLOW_RESULTS,$*)/6_final.sdc \
