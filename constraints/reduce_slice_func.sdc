@@ -46,7 +46,12 @@ proc budget_outputs {ports} {
 budget_inputs [get_ports core_rst_n]
 
 # beats from the front end
+# Each slice is clocked through a delay chain at its clock pin, so its
+# registers run after the front end's, and the short routes to the two west
+# slices missed hold at the top by up to 15 ps, which took three buffers a
+# bit there. The slice takes that margin on its own side.
 budget_inputs [get_ports -filter "direction == input" beat_*]
+set_input_delay {*}$outside -min -15 [get_ports -filter "direction == input" beat_*]
 budget_outputs [get_ports beat_credit]
 budget_outputs [get_ports release_*]
 
