@@ -302,6 +302,10 @@ Scan and clock gates
   of the two sides.
 - No chain ends on a synchronizer's first stage, so that stage never drives a
   partition port or a lockup latch.
+- The chains are stitched by location after the first placement and, in
+  the partitions, stitched again after the clock tree in the tree's order.
+  Each chain keeps its scan input, its lockup latch and its length, and a
+  shift path then mostly stays on one clock leaf.
 - Clock gates are ``ICGx*_ASAP7_75t_L`` cells used only through
   ``clock_gate``. They gate idle adder lanes, queue entries, the encoder and
   the register groups below, and their test enable is ``scan_en``, so every
@@ -378,6 +382,22 @@ scan ports, every port in  30% of the period of the port's clock, each
 The asynchronous reset pins are bounded to one ``core_clk`` period up to the
 first stage of their synchronizers, and hold does not apply to them. In
 ``func`` mode ``scan_en`` and ``scan_mode`` are tied low for analysis.
+
+Hold is budgeted from the mean clock arrival at each partition's registers
+with a minimum delay of 0 ps outside every port, with one exception. The
+slices are clocked through a delay chain at their clock pins, after the
+front end, so the slices' beat inputs take -15 ps, and each slice keeps that
+margin itself. A minimum of 20 ps on inputs launched by a register outside
+was tried and taken back, because the partitions' timing views then asked
+the top for the same delay (run record "Power recovery for release 1.2").
+
+Hold repair before routing keeps 5 ps above the constraints. That is the
+99th percentile of the drift of hold slack from the global route estimate to
+the final extraction at FF on the release 1.1 layouts (4.1 ps in the slice,
+4.7 ps in the front end, 5.2 ps at the top). The few endpoints beyond it are
+repaired after routing on extracted wires, which keeps 5 ps as well and so
+covers the sign-off extraction's difference from the router's (-0.1 to
++2.8 ps in release 1.1).
 
 Floorplan
 ---------

@@ -1,0 +1,98 @@
+Power recovery for release 1.2
+==============================
+
+Release 1.1 drew 309.6 mW on the sustained dense workload, 46% of it in the
+SRAM arrays' fixed figures and 40% in the SRAMs' clock pins, which every SRAM
+drew on every edge (specification, Power). It also carried 13,904 hold
+buffers, most of them bought by a 15 ps repair margin, scan chains stitched
+before the clock tree, and port budgets that the top already covers. This
+record follows the trials that took the engine to release 1.2. The function,
+ports and outlines are unchanged.
+
+Each trial was judged at placement and global route before it was routed.
+Flow figures are the layout tool's own (SS for setup, FF for hold, in ps);
+power and sign-off figures are the sign-off command's. Hold buffers are
+counted on each level's database by ``scripts/hold_buffers.tcl``. The
+release 1.1 figures come from its layouts rebuilt at commit f3aaef4, which
+reproduced the release run.
+
+Power
+-----
+
+The power check was run alone (``signoff run --only power``) on each
+partition's final layout after each power change.
+
+======== ========= ================================ ======== ========= =====================================
+Trial    Commit    Change                           Slice    Front end Decided
+======== ========= ================================ ======== ========= =====================================
+1.1      f3aaef4   release 1.1                      67.07    21.20     reference, top's own 20.1 mW
+P-1      3c43008   SRAM clock gates in the wrappers 43.64    16.18     kept: -23.4 mW a slice, -5.0 mW front end
+P-6      d4cd849   register gates, SRAMs clocked    RELEASE  RELEASE   kept
+                   20 ps ahead, tree-order scan
+======== ========= ================================ ======== ========= =====================================
+
+Power in mW. In P-1 the slice's SRAMs fell from 59.7 to 36.5 mW (arrays
+32.0 of it), the front end's from 11.6 to 6.7 mW. The registers and the tree
+were unchanged (4.4 and 1.9 mW in the slice).
+
+Hold buffers and timing
+-----------------------
+
+=========== ========= ===================================== ================ ================ ==========================================
+Trial       Commit    Change                                Slice            Front end        Decided
+=========== ========= ===================================== ================ ================ ==========================================
+1.1         f3aaef4   15 ps margin, chains by location      +29.9/+14.7 2183 +10.5/+9.0 4597  reference
+P-1         3c43008   SRAM gates                            +20.7/+12.8 1645 +14.1/+12.8 3796 kept (hold buffers at global route)
+P-2         (none)    P-1 with a 4 ps margin                +30.6/- 1093     +28.3/- 1767     the margin's share; not routed
+P-3         2a298e9   register gates, 5 ps margin, chains   -129.6 at tree   +29.4/+6.2 948   rejected: each lockup latch moved to its
+                      in tree order, 20 ps minimum inputs                                     chain's new end took 150 ps more clock
+P-4         4ad35fe   latches left in place                 +38.6/+7.0 544   +16.9/+8.9 958   rejected at the top: 801 hold buffers on
+                                                                                              partition inputs, 1,448 in all
+P-5         c86821c   inputs back at 0 ps, chains traced    +31.8/+8.8 825   +15.7/+6.5 1031  the top still took 457 on the west
+                      in the database                                                         slices' beats and 249 on its SRAMs
+P-6         d4cd849   SRAMs clocked 20 ps ahead, slice      +12.8/+5.4 626   +15.8/+8.9 1038  kept; sign-off +15.4/+4.3 (slice),
+                      beats -15 ps                                                            +17.6/+6.9 (front end)
+P-7         (none)    slice beats -30 ps, drains -15 ps     +0.2/-9.6 746    (unchanged)      rejected: hold repair left -15 ps at the
+                                                                                              tree on the slice's ports
+=========== ========= ===================================== ================ ================ ==========================================
+
+Setup over hold at the final stage, then hold buffers on the final
+database (at global route where the trial was not routed).
+
+What decided each step:
+
+- The hold buffers of release 1.1, by the endpoint each protects, were
+  scan inputs (1,022 in the slice, 3,176 in the front end), input ports
+  (414 and 1,110), SRAM inputs (707 and 124) and others (40 and 187). Only
+  a sixth of them guarded paths that fail hold at 0 ps margin.
+- Scan: 44% of the slice's and 60% of the front end's shift paths ran
+  between clock leaves that meet high in the tree, where the derate on the
+  unshared branches reads as 10 to 12 ps of skew. After the tree the chains
+  are stitched again in the tree's order: the hops between clock nets fell
+  from 2,179 to 253 in the slice and from 4,892 to 437 in the front end, and
+  the scan-input buffers from 1,022 to 19 and 3,176 to 23.
+- Margin: the drift of hold slack from the global route estimate to the
+  final extraction at FF had a 99th percentile of 4.1 ps (slice), 4.7 ps
+  (front end) and 5.2 ps (top) on the release 1.1 layouts, so repair before
+  routing keeps 5 ps, and the repair on extracted wires keeps 5 ps.
+- Ports: a 20 ps minimum input delay on inputs launched by a register
+  outside took the partitions' port buffers away, but the partitions'
+  timing views then asked the top for the difference, so it was taken back
+  (P-4). The short routes from the front end to the two west slices still
+  missed hold at the top, and the slice now takes 15 ps of that margin on
+  its beat inputs. A larger margin (P-7) could not be repaired.
+- SRAM inputs: the SRAMs' hold time is a flat 50 ps, and the gate of each
+  SRAM now clocks it 20 ps ahead of its registers where a feed allows,
+  which took the slice's SRAM-input buffers from 377 to 130.
+
+Top
+---
+
+TOP TRIALS
+
+Not checked
+-----------
+
+- The power figures of the trials are the power check alone on the final
+  netlists; the release figures are from the full run.
+- P-2 and P-7 were not committed. P-2 was judged at global route only.
