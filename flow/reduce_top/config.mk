@@ -78,6 +78,12 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export PRE_GLOBAL_ROUTE_TCL = $(level_dir)/route.tcl
 
+# The global route estimate reads the encoder's write selection 100 to 140 ps
+# worse than the routed top, and its repair there resized 1,589 cells for it
+# and then took 811 hold buffers. The top is repaired after detailed routing
+# on extracted wires instead, which took 472.
+export SKIP_INCREMENTAL_REPAIR = 1
+
 # FINISHING
 export PRE_FINAL_REPORT_TCL = $(level_dir)/final.tcl
 
