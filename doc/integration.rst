@@ -90,6 +90,44 @@ models count from the clock pin and carry these delays in their arcs. In
 release 1.0 the top's own registers were clocked about 100 ps later (616 to
 681 ps at SS).
 
+Clock gates
+~~~~~~~~~~~
+
+Release 1.2 gates the clocks of idle SRAMs and register groups. The chip's
+clock and test teams should know these gates, although none is visible at
+the engine's pins:
+
+========================== ====== ============================ =============
+Where                      Gates  Enable                       Test enable
+========================== ====== ============================ =============
+SRAM wrappers, engine      44     the macro's own chip enable, tied low
+                                  read and write apart in the
+                                  slab register files
+register groups, a slice   47     a registered load condition  ``scan_en``
+                                  (slot table, row valid bits,
+                                  drain, held beat, A0 stage)
+register groups, front end 31     slot counts, free maps, slot ``scan_en``
+                                  marks, contribution slots
+release 1.1 gates          12 a   adder lanes and queue        ``scan_en``
+                           slice, entries, ingress ports,
+                           64, 39 encoder entries and stages
+========================== ====== ============================ =============
+
+The last row counts the slice's, the front end's and the top's gates as
+synthesized. The top's layout copies the encoder's gates into every bin of
+their registers (specification, Clock distribution).
+
+- Every register gate is open while ``scan_en`` is high, so every flop
+  shifts. The SRAM gates have no flop behind them and follow the chip
+  enable in shift too, so an SRAM may be read or written in shift cycles,
+  as it could in release 1.1. Its contents are not part of any scan test.
+- Each gate is an ``ICGx*_ASAP7_75t_L`` latch gate. The enables are timed
+  as clock gating checks at SS in both modes and are in the engine's
+  Liberty models only through the paths that they end.
+- The SRAM gates are placed beside their SRAMs and fed from the tree above
+  a register leaf, so each SRAM is clocked up to about 30 ps before the
+  registers around it. The models carry this in their arcs.
+
 Resets
 ------
 
@@ -341,9 +379,16 @@ Each weak point below comes with the check that chip integration should make.
   under it; 218.4 ps in release 1.0), from the port buffer that the pin
   drives. The chip must drive the ``scan_en`` pin at least as strongly as the
   port budget's ``BUFx4_ASAP7_75t_L``.
-- **Front end's setup margin.** The front end starts at 52.0% in release
-  1.1 and its worst setup slack at SS is +3.9 ps (release 1.0: +16.0 ps), on
-  ingress inputs whose port registers carry hold buffers for the FF budget
-  (run record "Area recovery for release 1.1"). The chip's ingress wiring
-  should keep within the 450 ps input budget at SS; there is little room
-  beyond it inside the front end.
+- **Front end's setup margin.** The front end's worst setup slack at SS is
+  +17.6 ps in release 1.2 (+3.9 ps in release 1.1). The chip's ingress
+  wiring should keep within the 450 ps input budget at SS.
+- **Thin hold margins.** Hold repair now keeps 5 ps above the constraints
+  instead of 15, so the sign-off hold slacks at FF are +4.3 ps in the slice
+  and +6.9 ps in the front end (release 1.1: +14.6 and +11.8). The margin is
+  derived from the drift from estimate to extraction (specification, Timing
+  budgets), and flat timing of the hierarchy covers the crossings. The
+  chip's SI-aware hold analysis has correspondingly less room.
+- **Clock gates.** The SRAM and register gates of release 1.2 (Clock gates
+  above) are timed at SS and FF in both modes. The testbench was not
+  changed for them, and five mutants in the slice's dispatch stage survive
+  it (run record "Release 1.2").

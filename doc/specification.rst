@@ -641,7 +641,8 @@ Wrapper              Gates Enable                       Where
   writes them.
 
 ``scan_en`` has a tree of its own, built after placement: each leaf buffer
-drives at most 24 pins in a 30 x 15 um bin, and the branches above split in
+drives at most 24 pins in a 30 x 15 um bin, a bin that the keep-out crosses
+being split by the side each pin lies on, and the branches above split in
 halves down to groups of 12 within 80 um, with repeaters on longer
 connections. Repair leaves the tree alone.
 

@@ -27,13 +27,15 @@ Trial    Commit    Change                           Slice    Front end Decided
 ======== ========= ================================ ======== ========= =====================================
 1.1      f3aaef4   release 1.1                      67.07    21.20     reference, top's own 20.1 mW
 P-1      3c43008   SRAM clock gates in the wrappers 43.64    16.18     kept: -23.4 mW a slice, -5.0 mW front end
-P-6      d4cd849   register gates, SRAMs clocked    RELEASE  RELEASE   kept
-                   20 ps ahead, tree-order scan
+P-6      d4cd849   register gates, SRAMs clocked    40.74    12.94     kept: engine about 191.8 mW with the
+                   20 ps ahead, tree-order scan                        top's own 15.94 mW
 ======== ========= ================================ ======== ========= =====================================
 
 Power in mW. In P-1 the slice's SRAMs fell from 59.7 to 36.5 mW (arrays
 32.0 of it), the front end's from 11.6 to 6.7 mW. The registers and the tree
-were unchanged (4.4 and 1.9 mW in the slice).
+were unchanged (4.4 and 1.9 mW in the slice). P-6's figures are from the
+sign-off runs with ``--record`` on its layouts; the register gates took
+the slice from 43.6 to 40.7 mW and the front end from 16.2 to 12.9 mW.
 
 Hold buffers and timing
 -----------------------
@@ -88,7 +90,40 @@ What decided each step:
 Top
 ---
 
-TOP TRIALS
+Each top trial ran on the views of the partitions' trial named beside it.
+
+===== ======= ================================= ===== ================= =========== ====================================================
+Trial Commit  Change                            Parts Global route      Final       Decided
+===== ======= ================================= ===== ================= =========== ====================================================
+1.1   f3aaef4 release 1.1                       1.1   397 tracks, +10.4 +44.3/+13.2 575 hold buffers, scan_en 278.3 ps
+T-1   3c43008 SRAM gates                        P-1   328 tracks, +9.4  -           overflow unchanged; not routed
+T-2   2a298e9 5 ps margin                       P-4   333 tracks        -           1,448 hold buffers, 801 on partition inputs
+T-3   f54bf87 no M6 reserve, scan_en bins split P-5   21 tracks, -11.5  -           1,159 hold buffers: 457 on beats, 249 on SRAMs
+T-4   d4cd849 partitions of P-6                 P-6   8 tracks, -27.6   +50.6/+7.0  916 hold buffers, 811 from the global route's repair
+T-5   (none)  slice beats -30 ps                P-7   -                 -           stopped: P-7 failed hold
+T-6   cbac1ce no repair at global route         P-6   21 tracks, -142.7 +11.2/+12.0 kept: 577 hold buffers, scan_en 237.4 ps
+===== ======= ================================= ===== ================= =========== ====================================================
+
+Global route figures are the tracks over the adjusted capacity (none over
+the physical tracks in any trial), the tightest area and setup slack in ps.
+Final figures are the flow's setup over hold.
+
+- Overflow: in release 1.1, 317 of the 397 tracks were on M6, on five gcell
+  columns over the slices' innermost M5 straps, where the grid's via stacks
+  leave 1 to 5 usable M6 tracks and every west to east bus crosses. M6 has
+  no cell pins over the slices, so its 25% reserve bought nothing there. With
+  no reserve the overflow fell to 8 to 21 tracks, all on edges with free
+  tracks.
+- ``scan_en``: the slowest pin sat on a leaf whose bin the keep-out crossed,
+  and the router took 128 um round the keep-out to reach one pin north of
+  it. Such bins are now split by side; the worst slew fell to 232.9 and
+  237.4 ps.
+- Hold buffers: at the tree stage the top had 105. Its global route
+  estimate read the encoder's write selection 100 to 140 ps worse than the
+  routed top, and the repair there resized 1,589 cells and then put 811
+  hold buffers on paths that met after routing (T-4). Without that repair,
+  the repair on extracted wires after routing took 472 (T-6). The 254 on
+  the west slices' beats remain, and the count is 2 over its bound.
 
 Not checked
 -----------
