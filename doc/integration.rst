@@ -2,15 +2,18 @@ Pademelon-RED integration notes
 ===============================
 
 The chip places sixteen Pademelon-RED engines, one per port group, each a
-hardened ``reduce_top`` of 394.2 x 197.1 um (77,697 um2). Inside it the front end
+hardened ``reduce_top`` of 393.66 x 196.83 um (77,484 um2) in release 1.2. Inside it the front end
 (``reduce_frontend``) and four copies of the slice (``reduce_slice``) are
 hardened partitions of their own, so the chip sees one macro with one outline
 and one set of pins. The saturating revision (``reduce_top_sat``, with
 ``reduce_slice_sat`` inside) replaces the base revision in place. No register
 tells the two revisions apart.
 
-Every figure below is from the release 1.1 run (run record "Release 1.1")
-unless another run is named. Release 1.1 drew the front end and the top
+Release 1.2 recovers power with clock gates on every SRAM and on idle
+register groups, and leaves the pins, outline and function as they were.
+Figures of release 1.2 are from its release run (run record "Release 1.2");
+the clock latencies and port slacks below were measured on the release 1.1
+run and were not measured again. Release 1.1 drew the front end and the top
 smaller; the section "Changes from release 1.0" lists what the chip sees
 differently. The kit
 has only typical views of the SRAMs, which are timed with a 10% derate, so
@@ -178,6 +181,24 @@ and the inputs are driven by a ``BUFx4_ASAP7_75t_L``.
 Power
 -----
 
+On the sustained dense workload of the testbench, at the typical corner,
+the engine draws 191.8 mW in release 1.2 (309.6 mW in release 1.1). The SRAM
+arrays' fixed figures are 142 mW of it, and the SRAM clocks now draw only in
+access cycles:
+
+=================== ============ ============ ===========================
+Level               Release 1.1  Release 1.2  Of which SRAMs (1.2)
+=================== ============ ============ ===========================
+slice, each         67.1 mW      40.7 mW      36.5 mW (arrays 32.0)
+front end           21.2 mW      12.9 mW      6.7 mW (arrays 6.0)
+top's own           20.1 mW      15.9 mW      encoder buffer SRAMs
+engine              309.6 mW     191.8 mW
+=================== ============ ============ ===========================
+
+The figures are the sign-off command's power check, each partition from its
+own run (run record "Release 1.2"). The SRAM views are typical only, so they
+are estimates. The IR analysis below uses the same power.
+
 The engine's supplies are its M9 straps, 1.6 um wide and running south to
 north over the whole die, with one strap of each rail every 5.4 um, so that
 VDD and VSS alternate 2.7 um apart. The chip lands bumps of each rail on them
@@ -263,6 +284,22 @@ The merged GDS holds the SRAMs as empty cells under the kit's macro names
 (``fakeram_256x64``, ``fakeregfile_128x64`` and ``fakeram7_256x34``), since the
 kit has no layout for them. The chip fills those cells with its own SRAM
 layouts.
+
+Changes from release 1.1
+------------------------
+
+- Power: 191.8 mW on the workload in place of 309.6 mW (Power above), from
+  clock gates on every SRAM and on idle register groups (Clock gates above).
+- Outline: 393.66 x 196.83 um (77,484 um2) in place of 394.2 x 197.1 um.
+  The slice's core follows its synthesized cell area at 48% (specification,
+  Floorplan), and the gates' smaller area took the slice from 130.2 x 86.1 um
+  to 130.10 x 86.06 um, which the top's outline follows. This was not meant
+  to change: the east edge moved 0.54 um west and the north edge 0.27 um
+  south, and the chip's floorplan should take the outline and the pin
+  positions from the release 1.2 LEF.
+- Hold margins inside the partitions are thinner (Weak points).
+- The pins, their order and layers, the clocks, resets and port budgets are
+  unchanged.
 
 Changes from release 1.0
 ------------------------

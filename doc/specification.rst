@@ -503,6 +503,11 @@ allow. The derivation is in the top's outline script, which writes the
 outline from the partitions' views, the buffer SRAM's LEF and the top's
 synthesis report.
 
+In release 1.2 the clock gates lowered the slice's synthesized cell area,
+and its core at 48% shrank to a 130.10 x 86.06 um die. The same script then
+gives the top 393.66 x 196.83 um (77,484 um2), 0.54 um narrower and 0.27 um
+lower than release 1.1.
+
 Outline
 ~~~~~~~
 
