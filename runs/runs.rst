@@ -78,6 +78,22 @@ saturating top, sign-off     0882451 sign-off        +47.1   0      +12.5  0    
 release 1.1, every level     b3830e5 sign-off        +3.9    0      +11.8  0         0     -                 release 1.1, 5 PASS
 CI on a clean clone          586e348 CI              -       -      -      -         -     -                 13 passed, 1 failed
 CI on a clean clone          e8f9215 CI              -       -      -      -         -     -                 14 passed, 0 failed
+slice, SRAM gates (P-1)      3c43008 routed          +20.7   0      +12.8  0         0     23,358, 3,420     power, 43.6 mW
+front end, SRAM gates (P-1)  3c43008 routed          +14.1   0      +12.8  0         0     31,121, 4,714     power, 16.2 mW
+slice, scan order (P-3)      2a298e9 tree            -129.6  -826.6 +6.5   -         -     22,253, 3,336     power, latch moved
+slice, latches kept (P-4)    4ad35fe routed          +38.6   0      +7.0   1         0     22,265, 3,339     power, 544 hold
+top on P-4 (T-2)             2a298e9 global route    -       -      -      333       -     -                 power, 1,448 hold
+slice, inputs at 0 (P-5)     c86821c routed          +31.8   0      +8.8   2         0     -                 power, 825 hold
+top on P-5 (T-3)             f54bf87 global route    -11.5   -11.5  +6.4   21        -     27,293, 4,155     power, 1,159 hold
+slice, SRAM lead (P-6)       d4cd849 routed          +12.8   0      +5.4   1         0     22,344, 3,353     power, 626 hold
+front end (P-6)              d4cd849 routed          +15.8   0      +8.9   0         0     27,319, 4,464     power, 1,038 hold
+top on P-6 (T-4)             d4cd849 routed          +50.6   0      +7.0   8         0     27,006, 4,084     power, 916 hold
+top, no route repair (T-6)   cbac1ce routed          +11.2   0      +12.0  21        0     26,544, 4,030     power, 577 hold
+slice, --record              046a4e2 sign-off        +15.4   0      +4.3   1         0     -                 power, OPEN mutants
+front end, --record          046a4e2 sign-off        +17.6   0      +6.9   0         0     -                 power, PASS
+saturating slice, --record   046a4e2 sign-off        +14.2   0      +4.3   1         0     -                 power, OPEN mutants
+saturating top, --record     046a4e2 sign-off        +18.2   0      +11.8  21        -     -                 power, decks not run
+top power, --record          046a4e2 sign-off        -       -      -      -         -     -                 power, 191.8 mW
 ============================ ======= =============== ======= ====== ====== ========= ===== ================= ===================
 
 The trial placement rows name the commit whose flow scripts produced them.
@@ -99,3 +115,9 @@ The first sign-off of the front end's FE-3 layout failed only its record
 check, on the changed outline, wire length and slack; the run with
 ``--record`` that followed wrote the new figures. A sign-off of the FE-1
 layout was stopped by hand once the pin plan replaced it.
+
+The release 1.2 rows before the records name the commit nearest to the
+scripts they ran with. The ``--record`` runs were made on the layouts of
+commit 4a8b17a and their figures committed in 046a4e2; the tops' ran without
+the decks, and the top's power was recorded in a run of its own once the
+partitions had full runs.
