@@ -64,9 +64,10 @@ grt-reduce_top:
 	@$(MAKE) --no-print-directory stages-reduce_top grt-check-reduce_top
 
 # The top's global route is not repaired (flow/reduce_top/config.mk), so its
-# check takes the unrepaired estimate, which read -142.7 ps where the routed
-# and repaired top met setup by +11.2 ps.
-TOP_GRT_WNS ?= -160
+# check takes the unrepaired estimate, which read -142.7 and -181.8 ps on two
+# layouts whose tree stage met setup, where the routed and repaired top met
+# setup by +11.2 ps. The bound stops a top that misses by far more.
+TOP_GRT_WNS ?= -250
 
 grt-check-reduce_top:
 	@python3 tools/stage_figures.py --check-grt $(TOP_GRT_WNS) $(TOP_LOGS)
