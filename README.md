@@ -13,8 +13,8 @@ routed slice.
 
 ![Routed top level](doc/images/reduce_top_routed.png)
 
-The picture shows the routed top level of release 1.1 (make readme-picture,
-on the layout that `make signoff` builds at commit b3830e5): the front end in
+The picture shows the routed top level of release 1.2 (make readme-picture,
+on the layout that the release run of commit 7e795fb built): the front end in
 the west column behind the port strip, the four slices around the keep-out at
 the crossing of their channels, the crossbar and drain buses over the slices
 on M6 and M7, and the encoder with its two buffer SRAMs in the east region.
@@ -24,10 +24,14 @@ the routed slice and front end.
 ## Status
 
 Release 1.2, power recovery. One `make signoff SIGNOFF_FLAGS=--release` from
-a clean checkout of commit RELCOMMIT rebuilt both revisions of every level from RTL
-to GDS, the saturation ECO included (run record "Release 1.2"). RELVERDICT
+a clean checkout of commit 7e795fb rebuilt both revisions of every level from RTL
+to GDS, the saturation ECO included (run record "Release 1.2"). The front end
+gave SIGNOFF PASS with the release bars. The slice and the saturating slice
+failed only their mutants check (listed in `signoff/pending`), and the two
+tops failed the levels check that follows from it and their record check on
+wire length (3.8% over the recorded figure). The run ended with exit status 2.
 Release 1.2 clocks every SRAM only in its access cycles and gates idle
-register groups, which takes the engine from 309.6 to RELPOWER mW on the
+register groups, which takes the engine from 309.6 to 191.8 mW on the
 dense workload, and it cuts the hold buffers at their causes: a repair
 margin derived from the measured drift from estimate to extraction, scan
 chains stitched again in the clock tree's order, SRAMs clocked ahead of
@@ -36,10 +40,46 @@ read 100 to 140 ps worse than the routed top (run record "Power recovery
 for release 1.2"). The RTL freeze was lifted for the clock gates only; the
 ports, function and outlines are unchanged.
 
-Figures of release 1.2 are from the release run of commit RELCOMMIT; those of
+Figures of release 1.2 are from the release run of commit 7e795fb; those of
 release 1.1 from its release run of commit b3830e5.
 
-TARGETTABLE
+| Target | Release 1.1 (b3830e5) | Release 1.2 target | Base revision | Saturating revision |
+|---|---|---|---|---|
+| Engine power on the dense workload (`power_mw`, locked) | 309.6 mW | at most 278.0 mW | 190.9 mW | 190.9 mW |
+| Hold buffers: each slice, front end, top | 2,183, 4,597, 575 | at most 1,100, 2,300, 575 | 487, 1,038, 971 (top over) | the same |
+| Front end setup at SS | +3.9 ps | at least +16.0 ps | +17.6 ps | - |
+| Top `scan_en` slew at SS | 278.3 ps | at most 256 ps | 233.6 ps | the same |
+| Core clock setup, SS | slice +33.2, top +47.0 ps | met | slice +29.0, front end +17.6, top +24.9 ps; flat -0.4 ps at a port, +20.8 ps between registers | slice +29.8, top +24.8 ps |
+| Hold, FF | +11.8 to +14.6 ps | met | slice +7.2, front end +6.9, top +11.5 ps; flat +8.9 ps | slice +7.0, top +11.5 ps |
+| Dense throughput | 15.59 | at least 15.0 elements a cycle | 15.59 | 15.59 |
+| Die areas | 11,218, 8,607, 77,697 um2 | held | 11,196, 8,607, 77,484 um2 | the same |
+| Utilization at start | 48.0%, 52.0% | within a point of 48% and 52% | 48.1% and 51.6% | the same |
+| Static IR drop | top 1.96% / 2.30% | 0.5% a partition, 2.5% the top | slice 0.22%, front end 0.22%, top 1.38% (worst rail) | the same |
+| SLVT share | 1.6 to 4.3% | at most 25% | slice 4.5%, front end 2.1%, top 1.7% (placed) | slice 4.6% (final) |
+| Top clock spread after the tree, SS | 26.0 ps | under 50 ps | 29.2 ps | the same |
+| Top channels | 12.000 um | at most 12 um | 12.000 um | the same |
+| Saturation ECO | 157 cells | at most 300 added or moved | - | 158 added, 0 moved |
+| Mutants caught | slice 27 of 30 | 26 of 30, 14 of 20 control | slice 25 and 19 of 20 (open), front end 30 and 16, top 28 and 19 | slice 25 and 19 (open) |
+
+Every release 1.2 figure is from the release run of commit 7e795fb, the
+sign-off command's figures at each level and the project's own checks
+(`make hold-buffers`, `make clock-figures`, floorplan and SLVT checks). The
+recorded figures came from earlier layouts of the same scripts, so the tops'
+wire length differed by 3.8% and failed the record check.
+
+Closed: the engine's power at 190.9 mW against the locked 278.0 mW; the
+slice's and front end's hold buffers under their bounds (487 and 1,038);
+the front end's setup margin (+17.6 ps); the top's `scan_en` slew (233.6 ps)
+with its cause traced to a leaf bin that the keep-out crossed; the top's
+global route overflow from 397 to 55 tracks, none over a physical track;
+the clock gate review (design review, G1 to G10); the hand-off views of both
+revisions (`make views`). Open: the slice's mutants check in both revisions
+(`signoff/pending`), which leaves the slice and the tops that contain it
+failing at the release bars; the top's hold buffers (971 against 575); the
+tops' record check on wire length; flat setup at SS (-0.4 ps at a port); the slice's and
+top's outlines, which the slice's smaller cell area shrank by 0.1 and
+0.5 um against the intent to keep them (integration notes, Changes from
+release 1.1).
 
 Weak points, each in its record:
 
@@ -48,8 +88,9 @@ Weak points, each in its record:
   slot table's clock gates. The testbench could not be changed in this
   release, so the mutants check stands open in `signoff/pending` for the
   slice in both revisions, and the tops that contain it are open with it.
-- The top has 577 hold buffers against its bound of 575. Of them 254 sit on
-  the two west slices' beat inputs, which the slices reach after the front
+- The top has 971 hold buffers in the release run against its bound of 575
+  (577 in the best trial). In the trial 254 sat on the two west slices' beat
+  inputs, which the slices reach after the front
   end through the delay chain at their clock pins; a larger margin on the
   slice's side (-30 ps) could not be repaired (power record).
 - No signal-integrity analysis was run at any level, and the router's
@@ -66,8 +107,9 @@ Weak points, each in its record:
 - The SRAMs have typical-only views, derated 10%, so figures resting on them
   are estimates.
 
-Figures that rest on the SRAMs' typical-only views are estimates. The records
-behind each row are in `runs/`.
+CI was not run by hand on the release commit in this session; it runs on the
+next stop. Figures that rest on the SRAMs' typical-only views are estimates.
+The records behind each row are in `runs/`.
 
 ## Building and testing
 
