@@ -6,15 +6,15 @@ set micron [$block getDbUnitsPerMicron]
 # above the leaf of the nearest ungated register. The gate takes the place of
 # a leaf buffer, so the feed starts at that leaf's input net. Sizes and feeds
 # are tried from the smallest gate and the lowest net up, and the first that
-# clocks the SRAM a lead ahead of that register at the slow corner is kept,
+# clocks the SRAM an advance ahead of that register at the slow corner is kept,
 # else the first that clocks it no later. The SRAMs' hold time is a flat
 # 50 ps at every corner, so an SRAM clocked with its registers needed a hold
 # buffer or two on most input pins (377 in the slice, 249 at the top, with
-# no lead). The lead comes out of the gate's enable path, which had over
+# no advance). The advance comes out of the gate's enable path, which had over
 # 100 ps to spare at every level, and adds to the SRAM's read paths.
 set gate_sizes {ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L}
 set feed_levels 3
-set lead 20.0
+set advance 20.0
 
 proc gate_driver {net} {
   foreach iterm [$net getITerms] {
@@ -120,7 +120,7 @@ foreach entry $::sram_gates {
   set sram_pin_name "[string map {\\ {}} [[$sram_pin getInst] getName]]/[[$sram_pin getMTerm] getName]"
   set register_pin_name "[string map {\\ {}} [$register getName]]/CLK"
   set chosen ""
-  foreach wanted [list $lead 0.0] {
+  foreach wanted [list $advance 0.0] {
     foreach feed $feeds {
       [$gate findITerm CLK] connect $feed
       foreach size $gate_sizes {
