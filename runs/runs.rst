@@ -94,6 +94,8 @@ front end, --record          046a4e2 sign-off        +17.6   0      +6.9   0    
 saturating slice, --record   046a4e2 sign-off        +14.2   0      +4.3   1         0     -                 power, OPEN mutants
 saturating top, --record     046a4e2 sign-off        +18.2   0      +11.8  21        -     -                 power, decks not run
 top power, --record          046a4e2 sign-off        -       -      -      -         -     -                 power, 191.8 mW
+release 1.2, first try       046a4e2 global route    -181.8  -1617  -30.0  55        -     25,615, 3,986     release 1.2, stopped at check
+release 1.2, every level     7e795fb sign-off        +17.6   0      +6.9   55        0     -                 release 1.2, 1 PASS, 4 FAIL
 ============================ ======= =============== ======= ====== ====== ========= ===== ================= ===================
 
 The trial placement rows name the commit whose flow scripts produced them.
