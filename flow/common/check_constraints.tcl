@@ -55,12 +55,43 @@ proc gated_register {cell} {
 proc behind_gates {endpoint} {
   set pin [get_pins -quiet $endpoint]
   if {$pin eq ""} {
-    return 0
-  }
-  if {[gated_register [get_cells -of_objects $pin]]} {
+    set pin [get_ports -quiet $endpoint]
+    if {$pin eq ""} {
+      return 0
+    }
+  } elseif {[gated_register [get_cells -of_objects $pin]]} {
     return 1
   }
   set starts [get_fanin -to $pin -startpoints_only -only_cells]
+
+  # A pin driven straight from a partition's output, whose register has no
+  # clock edge, has no startpoint. The register behind that output, found on
+  # the partition's own net of that name, stands in for it.
+  if {[llength $starts] == 0} {
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+      set inner [get_nets -quiet [get_full_name $driver]]
+      if {$inner eq ""} {
+        continue
+      }
+      foreach source [get_pins -quiet -of_objects $inner -filter "direction == output"] {
+        if {[get_full_name $source] eq [get_full_name $driver]} {
+          continue
+        }
+        set cell [get_cells -of_objects $source]
+        if {[llength [get_pins -quiet -of_objects $cell -filter "is_register_clock == 1"]]} {
+          lappend starts $cell
+          continue
+        }
+        foreach input [get_pins -quiet -of_objects $cell -filter "direction == input"] {
+          foreach start [get_fanin -to $input -only_cells] {
+            if {[llength [get_pins -quiet -of_objects $start -filter "is_register_clock == 1"]]} {
+              lappend starts $start
+            }
+          }
+        }
+      }
+    }
+  }
   if {[llength $starts] == 0} {
     return 0
   }
@@ -82,7 +113,7 @@ foreach line $setup_lines {
   if {[regexp {^Warning: There (are|is) ([0-9]+) unconstrained endpoint} $text]} {
     continue
   }
-  if {[regexp {^\S+/\S+$} $text] && [behind_gates $text]} {
+  if {[regexp {^\S+$} $text] && [behind_gates $text]} {
     lappend gated $text
   } else {
     lappend problems $text
