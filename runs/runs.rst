@@ -96,6 +96,9 @@ saturating top, --record     046a4e2 sign-off        +18.2   0      +11.8  21   
 top power, --record          046a4e2 sign-off        -       -      -      -         -     -                 power, 191.8 mW
 release 1.2, first try       046a4e2 global route    -181.8  -1617  -30.0  55        -     25,615, 3,986     release 1.2, stopped at check
 release 1.2, every level     7e795fb sign-off        +17.6   0      +6.9   55        0     -                 release 1.2, 1 PASS, 4 FAIL
+CI on a clean clone          581450a CI              -       -      -      -         -     -                 11 passed, 3 failed
+CI on a clean clone          3bcf69c CI              -       -      -      -         -     -                 13 passed, 1 failed
+CI on a clean clone          0f5d565 CI              -       -      -      -         -     -                 14 passed, 0 failed
 ============================ ======= =============== ======= ====== ====== ========= ===== ================= ===================
 
 The trial placement rows name the commit whose flow scripts produced them.
@@ -123,3 +126,7 @@ scripts they ran with. The ``--record`` runs were made on the layouts of
 commit 4a8b17a and their figures committed in 046a4e2; the tops' ran without
 the decks, and the top's power was recorded in a run of its own once the
 partitions had full runs.
+
+The CI run of 3bcf69c failed one step: the sign-off command refused the
+pending rows of the project's own misses under the top's name, which
+0f5d565 moved to a key of their own.

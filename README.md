@@ -107,8 +107,14 @@ Weak points, each in its record:
 - The SRAMs have typical-only views, derated 10%, so figures resting on them
   are estimates.
 
-CI was not run by hand on the release commit in this session; it runs on the
-next stop. Figures that rest on the SRAMs' typical-only views are estimates.
+CI on a clean clone of commit 581450a (the release commit with documents)
+failed three steps: the constraint check of the synthesized slice found 144
+endpoints in shift mode behind the new register gates that it did not
+count as gated, and the two steps after it had no placed slice. Commit
+3bcf69c mends the check, which the release run does not use, and 0f5d565
+gives the project's own pending rows a key that the sign-off command
+accepts. CI on a clean clone of 0f5d565 ran green (14 passed, 0 failed,
+12 minutes). Figures that rest on the SRAMs' typical-only views are estimates.
 The records behind each row are in `runs/`.
 
 ## Building and testing
