@@ -15,13 +15,14 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
                          $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
 
 # FLOORPLAN
-# The core holds the synthesized cells and the six macros at 48%, in the
-# 126:83 shape that the top's slice array is planned for. Synthesis gives
-# 2,748 um2 of cells and the macros' outlines 2,528 um2, so the core is
-# 10,986 um2 (129.2 x 85.1 um) and the die 130.3 x 86.2 um.
-export CORE_UTILIZATION = 48
-export CORE_ASPECT_RATIO = 0.6587
-export CORE_MARGIN = 0.54
+# The outline is release 1.1's, which the top's slice array and the chip's
+# floorplan are planned for: a core of 2,391 sites by 315 rows (129.114 x
+# 85.05 um) inside a 130.219 x 86.144 um die. Release 1.1 sized it from the
+# synthesized cells and the six macros at 48% in the 126:83 shape; the
+# clock gates of release 1.2 lowered the cell area a little, and the core is
+# now held, not sized again.
+export DIE_AREA = 0 0 130.219 86.144
+export CORE_AREA = 0.54 0.54 129.654 85.59
 export FOOTPRINT_TCL = $(SLICE_FLOW)/pins.tcl
 export POST_FLOORPLAN_TCL = $(SLICE_FLOW)/floorplan.tcl
 
