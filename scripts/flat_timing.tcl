@@ -43,29 +43,81 @@ foreach level {reduce_slice reduce_frontend reduce_top} {
 }
 link_design -hier reduce_top
 
-# CONSTRAINTS
-# The top's own SDC, with the clocks propagated through the partitions'
-# trees. The SRAMs inside the partitions have typical views too, so they take
-# the doubled derate that their own SDCs give them.
-set ::clock_tree_built 1
-read_sdc constraints/reduce_top_${mode}.sdc
-set_propagated_clock [all_clocks]
-set partition_srams [get_lib_cells {*/fakeregfile_128x64 */fakeram7_256x34}]
-set_timing_derate -early 0.90 -cell_delay $partition_srams
-set_timing_derate -late 1.10 -cell_delay $partition_srams
-
 # PARASITICS
+# Read ahead of the constraints, so that the port budgets count from
+# arrivals on the extracted clock wires.
 read_spef $flow_dir/reduce_top/results/asap7/reduce_top/base/6_final.spef
 read_spef -path u_frontend $flow_dir/reduce_frontend/results/asap7/reduce_frontend/base/6_final.spef
 foreach slice $slices {
   read_spef -path $slice $flow_dir/reduce_slice/results/asap7/reduce_slice/base/6_final.spef
 }
 
-# REPORT
+# CONSTRAINTS
+# The top's own SDC, with the clocks propagated through the partitions'
+# trees. The SRAMs inside the partitions have typical views too, so they take
+# the doubled derate that their own SDCs give them.
 # The SDC's port budgets count from the register nearest the mean clock
-# arrival. Linked flat, that mean takes in every partition's registers, while
-# sign-off takes the top's own, so the port paths are listed apart from the
-# paths between registers and both means are given.
+# arrival (at_mean_arrival). The top's sign-off reads the partitions as
+# timing views, so there that mean is over the top's own registers. Linked
+# flat, it would take in every partition's registers too, which the tree
+# clocks about 30 ps later, and every port budget would move by that much.
+# The SDC is therefore read from a copy in which each budget counts from the
+# top-level register nearest the mean arrival of the top's own registers.
+proc top_reference {clock} {
+  set_propagated_clock [get_clocks $clock]
+  set pins {}
+  set total 0.0
+  foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+    set name [get_full_name $pin]
+    set arrival [get_property $pin arrival_max_rise]
+    if {[string first / $name] == [string last / $name] && $arrival ne ""} {
+      lappend pins [list $pin $arrival]
+      set total [expr {$total + $arrival}]
+    }
+  }
+  if {![llength $pins]} {
+    error "no top-level register on $clock"
+  }
+  set mean [expr {$total / [llength $pins]}]
+  set best ""
+  foreach item $pins {
+    lassign $item pin arrival
+    set gap [expr {abs($arrival - $mean)}]
+    if {$best eq "" || $gap < $best_gap} {
+      set best $pin
+      set best_gap $gap
+    }
+  }
+  lappend ::port_references [format "%s %s %.1f" $clock [get_full_name $best] [get_property $best arrival_max_rise]]
+  return [list -clock $clock -reference_pin $best]
+}
+
+set ::clock_tree_built 1
+set ::port_references {}
+set file [open constraints/reduce_top_${mode}.sdc]
+set text [read $file]
+close $file
+if {![regsub -all {\[at_mean_arrival ([a-z_]+)\]} $text {[top_reference \1]} text]} {
+  puts stderr "flat timing: no at_mean_arrival in constraints/reduce_top_${mode}.sdc"
+  exit 1
+}
+set sdc_file [file tempfile sdc_name .sdc]
+puts $sdc_file $text
+close $sdc_file
+set status [catch {read_sdc $sdc_name} message]
+file delete $sdc_name
+if {$status} {
+  puts stderr "flat timing: cannot read constraints/reduce_top_${mode}.sdc: $message"
+  exit 1
+}
+set_propagated_clock [all_clocks]
+set partition_srams [get_lib_cells {*/fakeregfile_128x64 */fakeram7_256x34}]
+set_timing_derate -early 0.90 -cell_delay $partition_srams
+set_timing_derate -late 1.10 -cell_delay $partition_srams
+
+# REPORT
+# The paths between registers are listed apart from the port paths, and both
+# means are given with the register that each port budget counts from.
 proc worst_of {kind from to} {
   set worst ""
   foreach path [find_timing_paths -path_delay $kind -from $from -to $to -group_path_count 1] {
@@ -109,6 +161,9 @@ puts $out [format "setup ws registers ps      %8.1f" [worst_of max $registers $r
 puts $out [format "hold ws registers ps       %8.1f" [worst_of min $registers $registers]]
 puts $out [format "core_clk mean all ps       %8.1f" [mean_arrival $core_registers]]
 puts $out [format "core_clk mean top ps       %8.1f" [mean_arrival $top_registers]]
+foreach reference $::port_references {
+  puts $out "port reference $reference"
+}
 close $out
 
 report_parasitic_annotation -report_unannotated > $report_file.annotation
