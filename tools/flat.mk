@@ -18,4 +18,4 @@ flat-timing:
 	    grep -q "^hold tns" $(FLAT_BUILD)/$${mode}_$$corner.rpt || { echo "no slack in $(FLAT_BUILD)/$${mode}_$$corner.rpt"; exit 1; }; \
 	  done; \
 	done
-	head -q -n 9 $(addprefix $(FLAT_BUILD)/,$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(mode)_$(corner).rpt))) | tee $(FLAT_BUILD)/summary.txt
+	head -q -n 11 $(addprefix $(FLAT_BUILD)/,$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(mode)_$(corner).rpt))) | tee $(FLAT_BUILD)/summary.txt
