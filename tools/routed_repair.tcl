@@ -4,16 +4,21 @@
 # from this one at FF (-0.1 to +2.8 ps on the release 1.1 layouts) with room
 # to spare. laypnr routes the changes and undoes rounds that lose.
 #
-# By default laypnr's hold repair also pads ends that meet the margin
-# narrowly. At the top that padding was most of the repair: on the release
-# 1.2 layout, 82 ends missed the margin and the repair put 825 hold buffers
-# in, 178 of them on one slice's beat data, whose worst end then met hold by
-# 47.9 ps at FF. -hold_missed_only aims only the ends that miss; it took 79
-# buffers on the same database. The partitions keep the padding, since hold
-# inside a block reads a few ps worse in flat timing than alone, and their
-# counts are within their bounds.
+# At the top, laypnr's hold repair also padded ends that met the margin
+# narrowly, and that padding was most of the repair: on the release 1.2
+# layout, 82 ends missed the margin and it put 825 hold buffers in, 178 of
+# them on one slice's beat data, whose worst end then met hold by 47.9 ps at
+# FF. -hold_missed_only aims only the ends that miss. Without the padding,
+# sign-off read the front end to slice crossings 7.9 ps below this repair
+# (+6.0 against -1.9 ps at FF): it gives the top's long clock wire to the
+# west slices' branch 4.9 ps more delay, and the clock port's driver a few
+# ps more, which the common path does not take back. The top's margin is
+# therefore 12 ps, 5 ps and that 7. The partitions keep 5 ps and the padding,
+# since hold inside a block reads a few ps worse in flat timing than alone,
+# and their counts are within their bounds.
 set repair_args [list -setup_margin 10 -hold_margin 5 -extract_args [list -ext_model_file $::env(RCX_RULES)]]
 if {$::env(DESIGN_NAME) eq "reduce_top"} {
-  lappend repair_args -hold_args {-hold_missed_only}
+  set repair_args [list -setup_margin 10 -hold_margin 12 -hold_args {-hold_missed_only} \
+    -extract_args [list -ext_model_file $::env(RCX_RULES)]]
 }
 repair_routed_timing {*}$repair_args
