@@ -12,8 +12,9 @@
 # sign-off read the front end to slice crossings 7.9 ps below this repair
 # (+6.0 against -1.9 ps at FF): it gives the top's long clock wire to the
 # west slices' branch 4.9 ps more delay, and the clock port's driver a few
-# ps more, which the common path does not take back. The top's margin is
-# therefore 12 ps, 5 ps and that 7. The partitions keep 5 ps and the padding,
+# ps more, which the common path does not take back. The top's margin of
+# 12 ps covers that 7.9 ps with 4 ps to spare: on the same database sign-off
+# then read +5.9 ps at FF. The partitions keep 5 ps and the padding,
 # since hold inside a block reads a few ps worse in flat timing than alone,
 # and their counts are within their bounds.
 set repair_args [list -setup_margin 10 -hold_margin 5 -extract_args [list -ext_model_file $::env(RCX_RULES)]]
