@@ -79,11 +79,39 @@ registers arrive 547 ps late on average. Sign-off takes only the top's own.
   than the top's own, which accounts for most of this. Sign-off on the views
   reads -3.1 ps here (``runs/route_top.rst``).
 
+Port reference, release 1.2
+---------------------------
+
+The release 1.2 run of commit 7e795fb read -0.4 ps of setup at SS at
+``u_encoder.u_egress.skid_beat[59]``, on the path from ``egress_ready``,
+and +20.8 ps between registers. The cause is the reference above: the flat
+mean over every register was 659.8 ps, the mean over the top's own 628.0 ps,
+so each input budget started 31.8 ps later than in the top's sign-off.
+
+Since commit 81d4ff6 the flat run reads the SPEF first and then the top's
+SDC from a copy in which each ``at_mean_arrival`` is replaced by the
+top-level register nearest the mean arrival of the top's own registers, as
+sign-off on the views takes it; the report names that register and its
+arrival for each clock. On the same layouts (7e795fb), with the script of
+81d4ff6:
+
+===== ====== ============ ============ ========================================================
+Mode  Corner Setup, all   Hold, all    Reference of core_clk
+===== ====== ============ ============ ========================================================
+func  SS     +20.8        +24.8        ``u_encoder.u_write.selected_block[3]``, 627.9 ps
+func  FF     +224.2       +8.9         ``u_encoder.gen_input[3].u_input.gen_entry[6].entry_beat[24]``, 347.0 ps
+shift SS     +529.1       +24.8        as func SS
+shift FF     +770.0       +8.9         as func FF
+===== ====== ============ ============ ========================================================
+
+The port paths then meet at both corners, and the worst paths of every
+kind are between registers.
+
 Not checked
 -----------
 
-- The port figures were not timed again against the top's own mean, so this
-  run does not settle the ingress hold.
+- Before release 1.2 the port figures were not timed against the top's own
+  mean, so those runs do not settle the ingress hold.
 - 144 SRAM read data pins inside the slices and 33 tie cell outputs have no
   parasitics in the levels' SPEF files. We did not look into these nets.
 - One RC corner: ASAP7 has one set of extraction rules, so SS and FF differ
