@@ -102,6 +102,11 @@ T-3   f54bf87 no M6 reserve, scan_en bins split P-5   21 tracks, -11.5  -       
 T-4   d4cd849 partitions of P-6                 P-6   8 tracks, -27.6   +50.6/+7.0  916 hold buffers, 811 from the global route's repair
 T-5   (none)  slice beats -30 ps                P-7   -                 -           stopped: P-7 failed hold
 T-6   cbac1ce no repair at global route         P-6   21 tracks, -142.7 +11.2/+12.0 kept: 577 hold buffers, scan_en 237.4 ps
+R-1   7e795fb release run of 1.2                R-1   55 tracks, -181.8 +11.1/+11.9 971 hold buffers, 825 from the repair after routing
+T-7   fa00b38 repair after routing aims only    R-1   (as R-1)          +10.5/+5.3  230 hold buffers; sign-off hold -1.9 ps at FF on
+              failing ends, 5 ps                                                    the front end to slice2 crossing: rejected
+T-8   431b281 the same with 12 ps               R-1   (as R-1)          +10.5/+12.0 kept: 324 hold buffers, sign-off +22.5/+5.9
+T-9   0ca4be7 no M7 reserve                     R-1   1 track, -217.3   -           kept: M7's 54 tracks gone, one M2 track left
 ===== ======= ================================= ===== ================= =========== ====================================================
 
 Global route figures are the tracks over the adjusted capacity (none over
@@ -124,6 +129,27 @@ Final figures are the flow's setup over hold.
   hold buffers on paths that met after routing (T-4). Without that repair,
   the repair on extracted wires after routing took 472 (T-6). The 254 on
   the west slices' beats remain, and the count is 2 over its bound.
+- The release run's top (R-1, on partitions laid out from scratch) took
+  971: 146 at the tree and 825 in the repair after routing, which found 82
+  ends under its 5 ps margin. The router's hold repair also pads ends that
+  meet the margin narrowly, and that padding was most of the 825: 178
+  buffers sat on ``u_slice0``'s beat data, whose worst end then met hold by
+  47.9 ps at FF. Aimed at the failing ends alone (T-7), the repair on the
+  same routed database took 79 buffers and the top 230, but sign-off read
+  -1.9 ps at FF where the router read +6.0 ps, on the front end's
+  ``beat2_slot[2]`` into ``u_slice2``. The path's launch side agreed within
+  1 ps; the capture clock reached the slice's pin 6.1 ps later in sign-off,
+  4.9 ps of it on the long wire from ``clkbuf_2_1_0_core_clk`` to the west
+  slices' branch buffer, and the rest on the clock port's driver, which the
+  common path does not take back. With a 12 ps margin (T-8) the top took 324
+  hold buffers and sign-off's slack check read +22.5 ps setup and +5.9 ps
+  hold.
+- Global route (T-9, judged at global route on R-1's tree): the 55 tracks
+  of R-1 were 54 on M7, vertical, at the south slice row's pin edge beside
+  the keep-out (y 89 to 90 um, x 184 to 220 um), where the clock, scan_en
+  and crossbar nets rise to M7, with M7 used to 9% over the die. An M7
+  reserve of 10% left 3 tracks and none left 1, on M2 at the north row's
+  pin edge; M7 keeps none, like M6.
 
 Not checked
 -----------
