@@ -2,10 +2,10 @@ Pademelon-RED integration notes
 ===============================
 
 The chip places sixteen Pademelon-RED engines, one per port group, each a
-hardened ``reduce_top`` of 393.66 x 196.83 um (77,484 um2) in release 1.2. Inside it the front end
-(``reduce_frontend``) and four copies of the slice (``reduce_slice``) are
-hardened partitions of their own, so the chip sees one macro with one outline
-and one set of pins. The saturating revision (``reduce_top_sat``, with
+hardened ``reduce_top`` of 394.2 x 197.1 um (77,697 um2), the outline of
+release 1.1. Inside it the front end (``reduce_frontend``) and four copies
+of the slice (``reduce_slice``) are hardened partitions of their own, so the
+chip sees one macro with one outline and one set of pins. The saturating revision (``reduce_top_sat``, with
 ``reduce_slice_sat`` inside) replaces the base revision in place. No register
 tells the two revisions apart.
 
@@ -290,13 +290,10 @@ Changes from release 1.1
 
 - Power: 191.8 mW on the workload in place of 309.6 mW (Power above), from
   clock gates on every SRAM and on idle register groups (Clock gates above).
-- Outline: 393.66 x 196.83 um (77,484 um2) in place of 394.2 x 197.1 um.
-  The slice's core follows its synthesized cell area at 48% (specification,
-  Floorplan), and the gates' smaller area took the slice from 130.2 x 86.1 um
-  to 130.10 x 86.06 um, which the top's outline follows. This was not meant
-  to change: the east edge moved 0.54 um west and the north edge 0.27 um
-  south, and the chip's floorplan should take the outline and the pin
-  positions from the release 1.2 LEF.
+- Outline: unchanged, 394.2 x 197.1 um (77,697 um2). The clock gates
+  lowered the slice's synthesized cell area, and the slice's core is held
+  at release 1.1's size in place of being sized again from it
+  (specification, Floorplan).
 - Hold margins inside the partitions are thinner (Weak points).
 - The pins, their order and layers, the clocks, resets and port budgets are
   unchanged.

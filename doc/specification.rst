@@ -399,6 +399,21 @@ repaired after routing on extracted wires, which keeps 5 ps as well and so
 covers the sign-off extraction's difference from the router's (-0.1 to
 +2.8 ps in release 1.1).
 
+At the top the repair after routing keeps 12 ps, and only at the ends that
+miss it. The router's hold repair also pads ends that meet its margin
+narrowly, and on the top's release 1.2 layout that padding was most of its
+work: 825 hold buffers for 82 failing ends, with the west slices' beat
+inputs left up to 47.9 ps over at FF. Aimed at the failing ends alone, the
+same repair took 79 buffers, and sign-off then read the front end to slice
+crossings 7.9 ps below the router (-1.9 against +6.0 ps at FF): its
+extraction gives the top's long clock wire to the west slices' branch 4.9 ps
+more delay, and the clock port's driver a few ps more, which the common
+clock path does not take back. The margin of 12 ps covers that 7.9 ps with
+4 ps to spare, and on the same database sign-off then read +5.9 ps at FF
+with 324 hold buffers at the top. The partitions keep the padding, since hold inside a block
+reads a few ps worse flat than alone, and their hold buffers are within
+their bounds (run record "Power recovery for release 1.2").
+
 Floorplan
 ---------
 
@@ -504,9 +519,12 @@ outline from the partitions' views, the buffer SRAM's LEF and the top's
 synthesis report.
 
 In release 1.2 the clock gates lowered the slice's synthesized cell area,
-and its core at 48% shrank to a 130.10 x 86.06 um die. The same script then
-gives the top 393.66 x 196.83 um (77,484 um2), 0.54 um narrower and 0.27 um
-lower than release 1.1.
+and a core sized again at 48% would have shrunk the die to 130.10 x 86.06
+um and the top with it. The slice's core is therefore held at release 1.1's
+2,391 sites by 315 rows (129.114 x 85.05 um, die 130.219 x 86.144 um), where
+the synthesized cells and the macros start at 47.9%, within a point of the
+target, and the top's outline script gives release 1.1's 394.2 x 197.1 um
+again.
 
 Outline
 ~~~~~~~
