@@ -13,9 +13,10 @@ all: test
 # UNIT TESTS
 UNIT_TESTS := fp32_add bf16_round
 MEMORY_TESTS := sram regfile
-BROKEN_COPIES := sram_256x64 sram_256x34 regfile_128x64 sram_cell regfile_cell
+BROKEN_COPIES := sram_256x64 sram_256x34 regfile_128x64 sram_cell regfile_cell \
+  dispatch_slab dispatch_room dispatch_reset dispatch_serve
 
-unit: $(addprefix $(BUILD)/unit/,$(addsuffix .pass,$(UNIT_TESTS) $(MEMORY_TESTS))) unit-broken
+unit: $(addprefix $(BUILD)/unit/,$(addsuffix .pass,$(UNIT_TESTS) $(MEMORY_TESTS) slice_dispatch)) unit-broken
 
 unit-broken: $(addprefix $(BUILD)/unit/broken/,$(addsuffix .caught,$(BROKEN_COPIES)))
 
@@ -46,6 +47,18 @@ $(addprefix $(BUILD)/unit/,$(addsuffix .pass,$(MEMORY_TESTS))): $(BUILD)/unit/%.
 	$(MEMORY_VERILATOR) --Mdir $(BUILD)/unit/obj_$* --top-module $*_tb -o $*_tb $^
 	$(BUILD)/unit/obj_$*/$*_tb +verilator+quiet | tee $(BUILD)/unit/$*.log
 	grep -Eq '^[0-9]+ passed, 0 failed$$' $(BUILD)/unit/$*.log
+	touch $@
+
+# DISPATCH STAGE
+# The package goes first, so the testbench can import it.
+DISPATCH_SOURCES := tests/unit/slice_dispatch.vlt rtl/reduce_pkg.sv tests/unit/slice_dispatch_tb.sv \
+  rtl/slice_dispatch.sv rtl/sram_256x64.sv macros/fakeram_256x64.v rtl/clock_gate.sv tb/cells/ICGx2_ASAP7_75t_L.v
+
+$(BUILD)/unit/slice_dispatch.pass: $(DISPATCH_SOURCES)
+	@mkdir -p $(@D)
+	$(MEMORY_VERILATOR) --Mdir $(BUILD)/unit/obj_slice_dispatch --top-module slice_dispatch_tb -o slice_dispatch_tb $^
+	$(BUILD)/unit/obj_slice_dispatch/slice_dispatch_tb +verilator+quiet | tee $(BUILD)/unit/slice_dispatch.log
+	grep -Eq '^[0-9]+ passed, 0 failed$$' $(BUILD)/unit/slice_dispatch.log
 	touch $@
 
 # BROKEN COPIES
@@ -79,6 +92,28 @@ $(BUILD)/unit/broken/sram_cell.caught: tests/unit/sram_tb.sv $(SRAM_SOURCES)
 
 $(BUILD)/unit/broken/regfile_cell.caught: tests/unit/regfile_tb.sv $(REGFILE_SOURCES)
 	$(call broken_copy,regfile,tb/cells/ICGx2_ASAP7_75t_L.v,s/(!CLK)/(1)/,pulse of)
+
+# Each dispatch copy breaks one generate copy or one select, as the slice's surviving
+# mutants do. The edits are kept in variables because they hold commas and quotes.
+DISPATCH_SLAB_EDIT := s/assign current_slab = slot_slab\[held_slot\];/assign current_slab = held_slot == 12 ? \
+  {slot_slab[12][2], !slot_slab[12][1], slot_slab[12][0]} : slot_slab[held_slot];/
+DISPATCH_ROOM_EDIT := s/room <= current_room - (append ? COUNT_BITS.(entries) : .0);/room <= (current_room - \
+  (append ? COUNT_BITS\x27(entries) : \x270)) \& (slot == 17 ? 6\x27b101111 : 6\x27b111111);/
+DISPATCH_RESET_EDIT := s/(!rst_n || (held_valid \&\& held_here) || take_here)/((slot != 8 \&\& !rst_n) || \
+  (held_valid \&\& held_here) || take_here)/
+DISPATCH_SERVE_EDIT := s/assign serve_ready = state == BEAT .* finish_request;/assign serve_ready = finish_request;/
+
+$(BUILD)/unit/broken/dispatch_slab.caught: $(DISPATCH_SOURCES)
+	$(call broken_copy,slice_dispatch,rtl/slice_dispatch.sv,$(DISPATCH_SLAB_EDIT),FAIL op for slot 12)
+
+$(BUILD)/unit/broken/dispatch_room.caught: $(DISPATCH_SOURCES)
+	$(call broken_copy,slice_dispatch,rtl/slice_dispatch.sv,$(DISPATCH_ROOM_EDIT),FAIL conversion of slot 17 not due)
+
+$(BUILD)/unit/broken/dispatch_reset.caught: $(DISPATCH_SOURCES)
+	$(call broken_copy,slice_dispatch,rtl/slice_dispatch.sv,$(DISPATCH_RESET_EDIT),FAIL slot 8 reads as a slab after reset)
+
+$(BUILD)/unit/broken/dispatch_serve.caught: $(DISPATCH_SOURCES)
+	$(call broken_copy,slice_dispatch,rtl/slice_dispatch.sv,$(DISPATCH_SERVE_EDIT),between the entries of one beat)
 
 # TOOL-SPECIFIC TARGETS
 include tools/flow.mk
