@@ -2,7 +2,7 @@
 
 SHELL := /bin/bash
 .DELETE_ON_ERROR:
-.PHONY: all test ci unit unit-broken signoff signoff-partitions clock-figures hold-buffers model views clean
+.PHONY: all test ci unit unit-broken dispatch-proofs signoff signoff-partitions clock-figures hold-buffers model views clean
 
 BUILD ?= build
 THREADS ?= 4
@@ -114,6 +114,41 @@ $(BUILD)/unit/broken/dispatch_reset.caught: $(DISPATCH_SOURCES)
 
 $(BUILD)/unit/broken/dispatch_serve.caught: $(DISPATCH_SOURCES)
 	$(call broken_copy,slice_dispatch,rtl/slice_dispatch.sv,$(DISPATCH_SERVE_EDIT),between the entries of one beat)
+
+# DISPATCH PROOFS
+# Two of the slice's surviving dispatch mutants change no output, so they are proved equal to
+# the original instead of tested: the slot count of slot 29 counting the entries of an opening
+# beat that converts, and the conversion index cleared in BEAT instead of TAKE. The count proof
+# holds the drain to finishing list blocks only. The same proof must find the difference of the
+# broken slot_slab copy above from reset.
+DISPATCH_COUNT_EDIT := s/count <= current_count + (append ?/count <= current_count + ((slot == 29 || append) ?/
+DISPATCH_INDEX_EDIT := /convert_slab <= free_slab;/{n;s/state == TAKE/state == BEAT/}
+DISPATCH_PROOF_SOURCES := rtl/reduce_pkg.sv rtl/slice_dispatch.sv rtl/sram_256x64.sv macros/fakeram_256x64.v \
+  rtl/clock_gate.sv tb/cells/ICGx2_ASAP7_75t_L.v scripts/dispatch_equivalence.sv scripts/dispatch_equivalence.sh
+
+# Arguments: sed edit, relaxed relation
+define dispatch_proof
+	@mkdir -p $(@D)
+	sed '$(1)' rtl/slice_dispatch.sv > $(basename $@).sv
+	! cmp -s rtl/slice_dispatch.sv $(basename $@).sv
+	scripts/dispatch_equivalence.sh $(basename $@).sv $(basename $@) $(2)
+	touch $@
+endef
+
+dispatch-proofs: $(addprefix $(BUILD)/equivalence/,dispatch_count.proved dispatch_index.proved dispatch_slab.differs)
+
+$(BUILD)/equivalence/dispatch_count.proved: $(DISPATCH_PROOF_SOURCES)
+	$(call dispatch_proof,$(DISPATCH_COUNT_EDIT),RELAX_SLOT_COUNT=29)
+
+$(BUILD)/equivalence/dispatch_index.proved: $(DISPATCH_PROOF_SOURCES)
+	$(call dispatch_proof,$(DISPATCH_INDEX_EDIT),RELAX_CONVERT_INDEX)
+
+$(BUILD)/equivalence/dispatch_slab.differs: $(DISPATCH_PROOF_SOURCES)
+	@mkdir -p $(@D)
+	sed '$(DISPATCH_SLAB_EDIT)' rtl/slice_dispatch.sv > $(basename $@).sv
+	! PROOF_DEPTH=8 scripts/dispatch_equivalence.sh $(basename $@).sv $(basename $@)
+	grep -q 'returned FAIL for basecase' $(basename $@)/sby.log
+	touch $@
 
 # TOOL-SPECIFIC TARGETS
 include tools/flow.mk
