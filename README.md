@@ -131,6 +131,7 @@ early sign-off of every level. Other targets:
 | Target | Result |
 |---|---|
 | `make test` | unit tests and the testbench runs |
+| `make dispatch-proofs` | proofs that two of the slice's surviving dispatch mutants change no output |
 | `make bench-sat` | the saturating revision's testbench on its patched RTL |
 | `make place-reduce_slice`, `make place-levels` | synthesis and placement of each level under `build/flow/` |
 | `make model` | model checks of the block protocol and the accumulate loop |
