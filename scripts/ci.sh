@@ -35,6 +35,7 @@ signoff_step() {
 
 # UNIT TESTS AND CHECK CASES
 step unit make --no-print-directory unit THREADS="$threads"
+step dispatch-proofs make --no-print-directory dispatch-proofs
 step model-test make --no-print-directory model-test THREADS="$threads"
 step check-cases make --no-print-directory check-cases
 
