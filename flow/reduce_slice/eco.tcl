@@ -94,6 +94,17 @@ proc place_near_neighbours {cells} {
 }
 
 place_near_neighbours $new_cells
+
+# The fill cells leave no free site, so the repair could legalize none of its
+# changes and undid every one. They are taken out while the new cells are
+# sized and put back where they stood.
+set fills {}
+foreach inst [$block getInsts] {
+  if {[regexp {^(FILLER|DECAP)} [[$inst getMaster] getName]]} {
+    lappend fills [list [$inst getName] [$inst getMaster] [$inst getLocation] [$inst getOrient]]
+    odb::dbInst_destroy $inst
+  }
+}
 set held {}
 foreach inst [$block getInsts] {
   if {[dict exists $base_cells [$inst getName]] && ![$inst isDoNotTouch]} {
@@ -108,11 +119,26 @@ foreach net [$block getNets] {
   }
 }
 estimate_parasitics -placement
+
+# The clamp's select nets drive up to 18 loads each from x1 cells, and once
+# placed in fill runs and routed they reached 280 to 295 ps of slew, which
+# cost the slab write paths 22 ps and the view's minimum period 1,006.8 ps.
+# The estimate here sees short wires, so the new nets are held to 80 ps of
+# slew. The base nets are held, so only new cells are sized or buffered.
+set_max_transition 80 [current_design]
 repair_design
 repair_timing -setup -setup_margin 20 -skip_pin_swap
 foreach object $held {
   $object setDoNotTouch 0
 }
+foreach fill $fills {
+  lassign $fill name master location orient
+  set inst [odb::dbInst_create $block $master $name]
+  $inst setOrient $orient
+  $inst setLocation {*}$location
+  $inst setPlacementStatus PLACED
+}
+global_connect
 
 set new_cells {}
 foreach inst [$block getInsts] {
