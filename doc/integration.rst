@@ -389,40 +389,46 @@ Each weak point below comes with the check that chip integration should make.
   under them is in no SPEF. Chip integration should extract the engine with
   the slices' wiring in place and time the coupling on those buses with an
   SI-aware timer, at SS for setup and at FF for hold and glitches. The top's
-  worst slacks are +47.0 ps of setup at SS and +12.5 ps of hold at FF.
+  worst slacks are +22.1 ps of setup at SS and +8.7 ps of hold at FF.
 - **SRAM views are typical only.** The SRAMs are timed from typical views
   with a 10% derate at SS and FF, and their power comes from the same
   typical views, so every timing path through an SRAM, the power and the IR
   drop above are estimates. With the chip's own SRAM views, the engine should be
   timed again at both corners and its IR analysis run again.
-- **Hold buffers at the top.** 575 of the top's 19,750 cells are hold
-  buffers (``make clock-figures``, release 1.1 run), under the target of
-  1,000. Most sit on the encoder's drain inputs (279) and on the front end's
-  ingress pins (71). Hold at FF is +12.5 ps at the top. The chip's SI-aware
-  hold analysis should include them.
-- **Surviving mutants.** Eight mutants survive the sign-off's draw: two at
-  the top, five in the slice and one in the front end (run record "Mutants
-  at every level"). Each was run by hand, and none changed the top's outputs
-  except in timing the interface leaves free. The chip's own tests should
-  include a ring read cut by a core reset and ring writes and error frames
-  read back, which are the cases the top's and the front end's survivors
-  touch.
+- **Hold buffers at the top.** 105 of the top's 25,683 cells are hold
+  buffers in release 1.2 (575 in release 1.1), under the bound of 575. Most
+  sit on the ingress inputs (46) and on the encoder buffer SRAMs' inputs
+  (36). Hold at FF is +8.7 ps at the top. The chip's SI-aware hold analysis
+  should include them.
+- **Surviving mutants.** In release 1.2, 13 of the sign-off's drawn
+  mutants survive the locked testbench: six in the slice's dispatch stage
+  (five in the draw over all modules, one in the control draw), four in
+  the front end's control draw (directory slot counts and a register gate's
+  reset term) and three at the top (a beat output's first flag, the ring
+  bridge's result frame and one more in a slice's dispatch stage). Only the
+  slice misses its bar. Of the slice's six, a unit test of the dispatch
+  stage catches four and two are proved to change no output of the stage.
+  The others were not run again by hand in this release. The chip's own
+  tests should include a ring read cut by a core reset and a reset in the
+  middle of traffic.
 - **Drive of** ``scan_en``. The top's ``scan_en`` tree is built after
   placement and reaches its slowest pin, an encoder input register in the
-  middle channel, with 278.3 ps of slew at SS against the 320 ps limit (13%
-  under it; 218.4 ps in release 1.0), from the port buffer that the pin
+  middle channel, with 240.1 ps of slew at SS against the 320 ps limit (25%
+  under it; 278.3 ps in release 1.1), from the port buffer that the pin
   drives. The chip must drive the ``scan_en`` pin at least as strongly as the
   port budget's ``BUFx4_ASAP7_75t_L``.
 - **Front end's setup margin.** The front end's worst setup slack at SS is
   +17.6 ps in release 1.2 (+3.9 ps in release 1.1). The chip's ingress
   wiring should keep within the 450 ps input budget at SS.
 - **Thin hold margins.** Hold repair now keeps 5 ps above the constraints
-  instead of 15, so the sign-off hold slacks at FF are +4.3 ps in the slice
-  and +6.9 ps in the front end (release 1.1: +14.6 and +11.8). The margin is
-  derived from the drift from estimate to extraction (specification, Timing
-  budgets), and flat timing of the hierarchy covers the crossings. The
-  chip's SI-aware hold analysis has correspondingly less room.
+  in the partitions instead of 15, and 12 ps at the top's failing ends, so
+  the sign-off hold slacks at FF are +4.2 ps in the slice, +6.9 ps in the
+  front end and +8.7 ps at the top (release 1.1: +14.6, +11.8 and +12.5).
+  The margins are derived in the specification (Timing budgets), and flat
+  timing of the hierarchy reads +7.3 ps at FF. The chip's SI-aware hold
+  analysis has correspondingly less room.
 - **Clock gates.** The SRAM and register gates of release 1.2 (Clock gates
   above) are timed at SS and FF in both modes. The testbench was not
   changed for them, and five mutants in the slice's dispatch stage survive
-  it (run record "Release 1.2").
+  it. A unit test of the dispatch stage catches three of them and two are
+  proved to change no output of the stage (run record "Release 1.2").

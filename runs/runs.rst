@@ -99,6 +99,14 @@ release 1.2, every level     7e795fb sign-off        +17.6   0      +6.9   55   
 CI on a clean clone          581450a CI              -       -      -      -         -     -                 11 passed, 3 failed
 CI on a clean clone          3bcf69c CI              -       -      -      -         -     -                 13 passed, 1 failed
 CI on a clean clone          0f5d565 CI              -       -      -      -         -     -                 14 passed, 0 failed
+top, failing ends at 5 ps    fa00b38 routed          +10.5   0      +5.3   55        0     25,711, 3,992     power, 230 hold, sign-off -1.9
+top, failing ends at 12 ps   431b281 routed          +10.5   0      +12.0  55        0     25,805, 3,997     power, 324 hold
+top, no M7 reserve (T-9)     0ca4be7 global route    -217.3  -      -      1         -     -                 power, on T-8's tree
+slice, 1.1 outline           615a6ce routed          +16.3   0      +5.1   2         0     22,418, 3,355     release 1.2
+slice, M3 reserve 15%        (none)  global route    +23.2   0      -      1         -     -                 release 1.2, rejected
+slice, M2 and M3 at 15%      (none)  global route    +23.2   0      -      2         -     -                 release 1.2, rejected
+every level, --record        0ca4be7 sign-off        +17.6   0      +4.2   2         0     -                 release 1.2, 1 PASS, 2 OPEN, 2 FAIL
+saturating slice, ECO at 80  e32d8a6 sign-off        +18.8   0      +5.0   2         0     -                 release 1.2, 170 cells
 ============================ ======= =============== ======= ====== ====== ========= ===== ================= ===================
 
 The trial placement rows name the commit whose flow scripts produced them.
@@ -130,3 +138,14 @@ partitions had full runs.
 The CI run of 3bcf69c failed one step: the sign-off command refused the
 pending rows of the project's own misses under the top's name, which
 0f5d565 moved to a key of their own.
+
+The top rows at failing ends ran the repair after routing again on the
+release run's routed top (7e795fb), and T-9 its global route on T-8's tree.
+The two slice rows with lower reserves were judged at global route on the
+slice of the 1.1 outline and not committed. The ``--record`` row of 0ca4be7
+ran on a clean checkout; its figures are the worst over the five levels.
+The front end passed, the slice and the saturating slice were open on their
+mutants, the top failed only on its stale pending row for the record check,
+and the saturating top also failed its slack check, where the patched
+slice's view asked for a 1,006.8 ps period. The saturating levels were
+signed off with ``--record`` again after the ECO change of e32d8a6.
