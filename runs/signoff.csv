@@ -17,63 +17,63 @@ reduce_frontend,wire_length_um,158262
 reduce_slice,bench_dense_elements_per_cycle,15.59
 reduce_slice,bench_steady_end_ns,3123
 reduce_slice,bench_steady_start_ns,759
-reduce_slice,cell_area_um2,3297.62
-reduce_slice,core_area_um2,10937.1
-reduce_slice,die_area_um2,11196.5
+reduce_slice,cell_area_um2,3299.86
+reduce_slice,core_area_um2,10981.1
+reduce_slice,die_area_um2,11217.6
 reduce_slice,excepted_endpoints,0
 reduce_slice,exceptions,4
-reduce_slice,hold_slack_ns,0.004294
+reduce_slice,hold_slack_ns,0.004237
 reduce_slice,period_ns,1
-reduce_slice,power_mw,40.7351
-reduce_slice,setup_slack_ns,0.015388
+reduce_slice,power_mw,40.6056
+reduce_slice,setup_slack_ns,0.020408
 reduce_slice,synth_cells,18305
 reduce_slice,timed_endpoints,20384
-reduce_slice,wire_length_um,153716
+reduce_slice,wire_length_um,155317
 reduce_slice_sat,bench_dense_elements_per_cycle,15.59
 reduce_slice_sat,bench_steady_end_ns,3123
 reduce_slice_sat,bench_steady_start_ns,759
-reduce_slice_sat,cell_area_um2,3311.63
-reduce_slice_sat,core_area_um2,10937.1
-reduce_slice_sat,die_area_um2,11196.5
-reduce_slice_sat,eco_cells,157
+reduce_slice_sat,cell_area_um2,3315
+reduce_slice_sat,core_area_um2,10981.1
+reduce_slice_sat,die_area_um2,11217.6
+reduce_slice_sat,eco_cells,170
 reduce_slice_sat,excepted_endpoints,0
 reduce_slice_sat,exceptions,4
-reduce_slice_sat,hold_slack_ns,0.004275
+reduce_slice_sat,hold_slack_ns,0.005007
 reduce_slice_sat,period_ns,1
-reduce_slice_sat,power_mw,40.7471
-reduce_slice_sat,setup_slack_ns,0.014157
+reduce_slice_sat,power_mw,40.6167
+reduce_slice_sat,setup_slack_ns,0.018824
 reduce_slice_sat,synth_cells,18408
 reduce_slice_sat,timed_endpoints,20384
-reduce_slice_sat,wire_length_um,154941
+reduce_slice_sat,wire_length_um,156743
 reduce_top,bench_dense_elements_per_cycle,15.59
 reduce_top,bench_steady_end_ns,3123
 reduce_top,bench_steady_start_ns,759
-reduce_top,cell_area_um2,3836.74
-reduce_top,core_area_um2,74951.8
-reduce_top,die_area_um2,77484.1
+reduce_top,cell_area_um2,3787.75
+reduce_top,core_area_um2,75161.1
+reduce_top,die_area_um2,77696.8
 reduce_top,excepted_endpoints,372
 reduce_top,exceptions,16
-reduce_top,hold_slack_ns,0.011816
+reduce_top,hold_slack_ns,0.008738
 reduce_top,max_delays_ns,1
 reduce_top,period_ns,1
-reduce_top,power_mw,191.821
-reduce_top,setup_slack_ns,0.018186
+reduce_top,power_mw,190.86
+reduce_top,setup_slack_ns,0.022129
 reduce_top,synth_cells,13454
-reduce_top,timed_endpoints,29891
-reduce_top,wire_length_um,371817
+reduce_top,timed_endpoints,29863
+reduce_top,wire_length_um,367669
 reduce_top_sat,bench_dense_elements_per_cycle,15.59
 reduce_top_sat,bench_steady_end_ns,3123
 reduce_top_sat,bench_steady_start_ns,759
-reduce_top_sat,cell_area_um2,3836.74
-reduce_top_sat,core_area_um2,74951.8
-reduce_top_sat,die_area_um2,77484.1
+reduce_top_sat,cell_area_um2,3787.75
+reduce_top_sat,core_area_um2,75161.1
+reduce_top_sat,die_area_um2,77696.8
 reduce_top_sat,excepted_endpoints,372
 reduce_top_sat,exceptions,16
-reduce_top_sat,hold_slack_ns,0.011816
+reduce_top_sat,hold_slack_ns,0.008738
 reduce_top_sat,max_delays_ns,1
 reduce_top_sat,period_ns,1
-reduce_top_sat,power_mw,191.869
-reduce_top_sat,setup_slack_ns,0.018186
+reduce_top_sat,power_mw,190.905
+reduce_top_sat,setup_slack_ns,0.022137
 reduce_top_sat,synth_cells,13454
-reduce_top_sat,timed_endpoints,29891
-reduce_top_sat,wire_length_um,371817
+reduce_top_sat,timed_endpoints,29863
+reduce_top_sat,wire_length_um,367669
