@@ -151,9 +151,45 @@ Final figures are the flow's setup over hold.
   reserve of 10% left 3 tracks and none left 1, on M2 at the north row's
   pin edge; M7 keeps none, like M6.
 
+Outline, slice global route and the saturation ECO
+--------------------------------------------------
+
+The release run of 7e795fb sized the slice's core from its synthesized
+cells at 48%, and the clock gates' smaller area took the slice to 130.10 x
+86.06 um and the top to 77,484 um2. From 615a6ce the slice's core is held at
+release 1.1's 2,391 sites by 315 rows (47.9% at start), and the top's
+outline script gives 394.2 x 197.1 um again. On that slice the top's global
+route met the tree stage's timing far better (placed +27.4 ps, global route
+estimate -9.9 ps, against -39.6 and -181.8 ps on R-1) and its repair after
+routing left 105 hold buffers, one of them on a partition input.
+
+The slice starts detailed routing with 2 tracks over the adjusted capacity,
+one on M3 at slab bank 1's pin column (x 88.4 um) and one on M2 in the
+strip under the macros, both on edges with free tracks. The bank pair faces
+across an empty 16 um channel, and every wire from both pin columns climbs
+it to the logic above. A 15% reserve on M3 in place of 20% left one track
+on M2 under bank 2, and 15% on M2 and M3 left two, so neither was kept.
+
+The record run of 0ca4be7 failed the saturating top's slack check on its
+minimum period: the patched slice's view asked for 1,006.8 ps (935.2 ps for
+the base slice). The clamp's select nets drive up to 18 loads each from x1
+cells (``eco_cell_12``, AO331x1, 295 ps of slew; ``eco_cell_56``, INVx1,
+141.5 ps of delay), and the slab write path ``write_word[176]`` read -6.2 ps
+on the flow's extraction and +15.9 ps in sign-off. The ECO's repair changed
+nothing: the fill cells left no free site, so it undid every move, and its
+estimate, with the new cells at their neighbours' centre, read every path
+between registers at +44.9 ps or better. Since e32d8a6 the fill cells are taken out while the new
+cells are sized and put back where they stood, and the new nets are
+repaired to 80 ps of slew. The ECO then added 170 cells (157 before), the
+view's minimum period fell to 935.3 ps and the patched slice signed off at
++18.8 ps setup and +5.0 ps hold.
+
 Not checked
 -----------
 
 - The power figures of the trials are the power check alone on the final
   netlists; the release figures are from the full run.
 - P-2 and P-7 were not committed. P-2 was judged at global route only.
+- T-7 and T-8 ran the repair after routing again on R-1's routed top and
+  were signed off on slack alone; T-8's layout was not routed on the new
+  slice before the record run.
