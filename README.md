@@ -145,8 +145,9 @@ early sign-off of every level. Other targets:
 | `make readme-picture` | the pictures of the routed levels in `doc/images` |
 
 The project needs the `signoff` command (the project's sign-off), Verilator,
-`patch`, OpenROAD with ORFS in `$FLOW_HOME` and the ASAP7 platform, and the
-team's own synthesis, layout, simulation and equivalence tools.
+`patch`, OpenROAD with ORFS in `$FLOW_HOME` and the ASAP7 platform, Yosys
+with SymbiYosys and Yices for the dispatch proofs, and the team's own
+synthesis, layout, simulation and equivalence tools.
 `tools/README.rst` names them, with their versions and the step each one runs.
 
 ## Documents
