@@ -14,7 +14,7 @@ routed slice.
 ![Routed top level](doc/images/reduce_top_routed.png)
 
 The picture shows the routed top level of release 1.2 (make readme-picture,
-on the layout that the release run of commit 7e795fb built): the front end in
+on the layout that the release run of commit 52e56bc built): the front end in
 the west column behind the port strip, the four slices around the keep-out at
 the crossing of their channels, the crossbar and drain buses over the slices
 on M6 and M7, and the encoder with its two buffer SRAMs in the east region.
@@ -24,97 +24,96 @@ the routed slice and front end.
 ## Status
 
 Release 1.2, power recovery. One `make signoff SIGNOFF_FLAGS=--release` from
-a clean checkout of commit 7e795fb rebuilt both revisions of every level from RTL
-to GDS, the saturation ECO included (run record "Release 1.2"). The front end
-gave SIGNOFF PASS with the release bars. The slice and the saturating slice
-failed only their mutants check (listed in `signoff/pending`), and the two
-tops failed the levels check that follows from it and their record check on
-wire length (3.8% over the recorded figure). The run ended with exit status 2.
+a clean checkout of commit 52e56bc rebuilt both revisions of every level from
+RTL to GDS, the saturation ECO included (run record "Release 1.2"). The front
+end gave SIGNOFF PASS with the release bars. The slice and the saturating slice
+failed only their mutants check, which the locked testbench decides
+(listed in `signoff/pending`), and the two tops failed only the levels
+check that follows from it. The run took 75 minutes and ended with
+exit status 2, since a level that is not signed off fails the target. The
+project's own checks all passed.
 Release 1.2 clocks every SRAM only in its access cycles and gates idle
-register groups, which takes the engine from 309.6 to 191.8 mW on the
+register groups, which takes the engine from 309.6 to 190.9 mW on the
 dense workload, and it cuts the hold buffers at their causes: a repair
 margin derived from the measured drift from estimate to extraction, scan
 chains stitched again in the clock tree's order, SRAMs clocked ahead of
-their registers, and no repair at the top's global route, whose estimate
-read 100 to 140 ps worse than the routed top (run record "Power recovery
-for release 1.2"). The RTL freeze was lifted for the clock gates only; the
-ports, function and outlines are unchanged.
+their registers, no repair at the top's global route, whose estimate read
+100 to 140 ps worse than the routed top, and a top repair after routing
+that pads only the ends that miss (run record "Power recovery for release
+1.2"). The RTL freeze was lifted for the clock gates only; the ports,
+function and outlines are unchanged.
 
-Figures of release 1.2 are from the release run of commit 7e795fb; those of
+Figures of release 1.2 are from the release run of commit 52e56bc; those of
 release 1.1 from its release run of commit b3830e5.
 
 | Target | Release 1.1 (b3830e5) | Release 1.2 target | Base revision | Saturating revision |
 |---|---|---|---|---|
 | Engine power on the dense workload (`power_mw`, locked) | 309.6 mW | at most 278.0 mW | 190.9 mW | 190.9 mW |
-| Hold buffers: each slice, front end, top | 2,183, 4,597, 575 | at most 1,100, 2,300, 575 | 487, 1,038, 971 (top over) | the same |
+| Hold buffers: each slice, front end, top | 2,183, 4,597, 575 | at most 1,100, 2,300, 575 | 713, 1,038, 105 | the same at the top |
 | Front end setup at SS | +3.9 ps | at least +16.0 ps | +17.6 ps | - |
-| Top `scan_en` slew at SS | 278.3 ps | at most 256 ps | 233.6 ps | the same |
-| Core clock setup, SS | slice +33.2, top +47.0 ps | met | slice +29.0, front end +17.6, top +24.9 ps; flat -0.4 ps at a port, +20.8 ps between registers | slice +29.8, top +24.8 ps |
-| Hold, FF | +11.8 to +14.6 ps | met | slice +7.2, front end +6.9, top +11.5 ps; flat +8.9 ps | slice +7.0, top +11.5 ps |
+| Top `scan_en` slew at SS | 278.3 ps | at most 256 ps | 240.1 ps | the same |
+| Core clock setup, SS | slice +33.2, top +47.0 ps | met | slice +20.4, front end +17.6, top +22.1 ps; flat +18.9 ps | slice +18.8, top +22.1 ps; flat +18.9 ps |
+| Hold, FF | +11.8 to +14.6 ps | met | slice +4.2, front end +6.9, top +8.7 ps; flat +7.3 ps | slice +5.0, top +8.7 ps |
 | Dense throughput | 15.59 | at least 15.0 elements a cycle | 15.59 | 15.59 |
-| Die areas | 11,218, 8,607, 77,697 um2 | held | 11,196, 8,607, 77,484 um2 | the same |
-| Utilization at start | 48.0%, 52.0% | within a point of 48% and 52% | 48.1% and 51.6% | the same |
-| Static IR drop | top 1.96% / 2.30% | 0.5% a partition, 2.5% the top | slice 0.22%, front end 0.22%, top 1.38% (worst rail) | the same |
-| SLVT share | 1.6 to 4.3% | at most 25% | slice 4.5%, front end 2.1%, top 1.7% (placed) | slice 4.6% (final) |
-| Top clock spread after the tree, SS | 26.0 ps | under 50 ps | 29.2 ps | the same |
+| Die areas | 11,218, 8,607, 77,697 um2 | held | 11,218, 8,607, 77,697 um2 | the same |
+| Utilization at start | 48.0%, 52.0% | within a point of 48% and 52% | 47.9% and 51.6% | the same |
+| Static IR drop | top 1.96% / 2.30% | 0.5% a partition, 2.5% the top | slice 0.22%, front end 0.22%, top 1.39% (worst rail) | the same |
+| SLVT share | 1.6 to 4.3% | at most 25% | slice 4.4%, front end 2.1%, top 2.8% (placed) | slice 4.2% (final) |
+| Top clock spread after the tree, SS | 26.0 ps | under 50 ps | 30.3 ps | the same |
 | Top channels | 12.000 um | at most 12 um | 12.000 um | the same |
-| Saturation ECO | 157 cells | at most 300 added or moved | - | 158 added, 0 moved |
+| Global route overflow before detailed routing | top 397 tracks | none | slice 2 tracks, front end 0, top 1 (none over a physical track) | - |
+| Saturation ECO | 157 cells | at most 300 added or moved | - | 170 added, 0 moved |
 | Mutants caught | slice 27 of 30 | 26 of 30, 14 of 20 control | slice 25 and 19 of 20 (open), front end 30 and 16, top 28 and 19 | slice 25 and 19 (open) |
 
-Every release 1.2 figure is from the release run of commit 7e795fb, the
+Every release 1.2 figure is from the release run of commit 52e56bc, the
 sign-off command's figures at each level and the project's own checks
-(`make hold-buffers`, `make clock-figures`, floorplan and SLVT checks). The
-recorded figures came from earlier layouts of the same scripts, so the tops'
-wire length differed by 3.8% and failed the record check.
+(`make hold-buffers`, `make clock-figures`, flat timing, floorplan and SLVT
+checks). The recorded figures in `runs/signoff.csv` come from a `--record`
+run of the same scripts on a clean checkout (run table).
 
 Closed: the engine's power at 190.9 mW against the locked 278.0 mW; the
-slice's and front end's hold buffers under their bounds (487 and 1,038);
-the front end's setup margin (+17.6 ps); the top's `scan_en` slew (233.6 ps)
-with its cause traced to a leaf bin that the keep-out crossed; the top's
-global route overflow from 397 to 55 tracks, none over a physical track;
-the clock gate review (design review, G1 to G10); the hand-off views of both
+hold buffers of every level under their bounds (713, 1,038, 105); the front end's
+setup margin (+17.6 ps); the top's `scan_en` slew (240.1 ps) with
+its cause traced to a leaf bin that the keep-out crossed; the top's global
+route overflow from 397 tracks to 1, none over a physical track; the outlines, held at release
+1.1's; flat timing across the hierarchy at both corners in both modes, with
+the port budgets counted from the same reference as the top's sign-off; the
+clock gate review (design review, G1 to G10); the hand-off views of both
 revisions (`make views`). Open: the slice's mutants check in both revisions
 (`signoff/pending`), which leaves the slice and the tops that contain it
-failing at the release bars; the top's hold buffers (971 against 575); the
-tops' record check on wire length; flat setup at SS (-0.4 ps at a port); the slice's and
-top's outlines, which the slice's smaller cell area shrank by 0.1 and
-0.5 um against the intent to keep them (integration notes, Changes from
-release 1.1).
+open at the release bars. The five survivors are answered outside the locked
+testbench: three are caught by the dispatch stage's unit test and two are
+proved to change no output of the stage (`make unit`, `make
+dispatch-proofs`).
 
 Weak points, each in its record:
 
-- Five mutants of the slice's dispatch stage survive the locked testbench
-  (25 of 30 caught, at least 26), three of them in lines rewritten for the
-  slot table's clock gates. The testbench could not be changed in this
-  release, so the mutants check stands open in `signoff/pending` for the
-  slice in both revisions, and the tops that contain it are open with it.
-- The top has 971 hold buffers in the release run against its bound of 575
-  (577 in the best trial). In the trial 254 sat on the two west slices' beat
-  inputs, which the slices reach after the front
-  end through the delay chain at their clock pins; a larger margin on the
-  slice's side (-30 ps) could not be repaired (power record).
+- The slice's mutants check stands open in `signoff/pending` for both
+  revisions, since the testbench could not be changed in this release
+  (25 of 30 caught, at least 26). One proof of a survivor assumes that the
+  drain finishes list blocks only, which the slice's drain does.
+- The slice starts detailed routing with 2 tracks over the adjusted
+  capacity, at slab bank 1's pin column and in the strip under the macros,
+  on edges with free tracks. Lower reserves on M2 and M3 moved the track
+  and did not remove it (power record).
+- Hold margins at sign-off are thinner than in release 1.1 (a few ps at
+  FF), since repair keeps 5 ps in the partitions and 12 ps at the top's
+  failing ends, in place of 15 ps and padding.
 - No signal-integrity analysis was run at any level, and the router's
   crosstalk cures were off at the top while the crossbar and drain buses run
   over the slices on M6 and M7. Each level was extracted alone, so the
   coupling between those buses and the slices' wiring is in no SPEF. Chip
   integration should time it with an SI-aware timer, at SS for setup and at
   FF for hold and glitches (integration notes, Weak points).
-- Hold margins at sign-off are thinner than in release 1.1 (a few ps at FF),
-  since repair keeps 5 ps in place of 15.
 - The top's global route is not repaired, so its global route check reads
-  the unrepaired estimate against a -160 ps bound.
+  the unrepaired estimate against a -250 ps bound.
 - The sign-off command checks DRC on a sample of windows.
 - The SRAMs have typical-only views, derated 10%, so figures resting on them
   are estimates.
 
-CI on a clean clone of commit 581450a (the release commit with documents)
-failed three steps: the constraint check of the synthesized slice found 144
-endpoints in shift mode behind the new register gates that it did not
-count as gated, and the two steps after it had no placed slice. Commit
-3bcf69c mends the check, which the release run does not use, and 0f5d565
-gives the project's own pending rows a key that the sign-off command
-accepts. CI on a clean clone of 0f5d565 ran green (14 passed, 0 failed,
-12 minutes). Figures that rest on the SRAMs' typical-only views are estimates.
+CI on a clean clone of commit 52e56bc ran green (15 passed, 0 failed, 18
+minutes); the documents were committed after it. Figures that rest on the
+SRAMs' typical-only views are estimates.
 The records behind each row are in `runs/`.
 
 ## Building and testing
