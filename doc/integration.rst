@@ -182,22 +182,23 @@ Power
 -----
 
 On the sustained dense workload of the testbench, at the typical corner,
-the engine draws 191.8 mW in release 1.2 (309.6 mW in release 1.1). The SRAM
+the engine draws 190.9 mW in release 1.2 (309.6 mW in release 1.1). The SRAM
 arrays' fixed figures are 142 mW of it, and the SRAM clocks now draw only in
 access cycles:
 
 =================== ============ ============ ===========================
 Level               Release 1.1  Release 1.2  Of which SRAMs (1.2)
 =================== ============ ============ ===========================
-slice, each         67.1 mW      40.7 mW      36.5 mW (arrays 32.0)
+slice, each         67.1 mW      40.6 mW      36.5 mW (arrays 32.0)
 front end           21.2 mW      12.9 mW      6.7 mW (arrays 6.0)
-top's own           20.1 mW      15.9 mW      encoder buffer SRAMs
-engine              309.6 mW     191.8 mW
+top's own           20.1 mW      15.5 mW      encoder buffer SRAMs
+engine              309.6 mW     190.9 mW
 =================== ============ ============ ===========================
 
 The figures are the sign-off command's power check, each partition from its
-own run (run record "Release 1.2"). The SRAM views are typical only, so they
-are estimates. The IR analysis below uses the same power.
+own run (run record "Release 1.2"), and the SRAM column from the power
+record's trial P-1. The SRAM views are typical only, so they are estimates.
+The IR analysis below uses the same power.
 
 The engine's supplies are its M9 straps, 1.6 um wide and running south to
 north over the whole die, with one strap of each rail every 5.4 um, so that
@@ -237,18 +238,20 @@ IR drop
 The drops of the top and of a partition add at every cell. The specification
 (Power grid and IR drop) shares 3% of the supply on each rail as 2.5% at the
 top and 0.5% inside each partition. The static analysis ran at the
-workload's power (309.6 mW for the engine) with the supplies held ideal at
-the source points above, as a share of 0.7 V. These figures are estimates.
+workload's power (190.9 mW for the engine, release 1.2 run) with the
+supplies held ideal at the source points above, as a share of 0.7 V. These
+figures are estimates.
 
 ========= ====== ================================== ==================================
 Level     Share  VDD                                VSS
 ========= ====== ================================== ==================================
-slice     0.5%   0.353% (2.47 mV)                   0.352% (2.47 mV)
-front end 0.5%   0.380% (2.66 mV)                   0.377% (2.64 mV)
-top       2.5%   1.961% (13.7 mV, at ``u_slice1``)  2.299% (16.1 mV, at ``u_slice2``)
+slice     0.5%   0.217% (1.52 mV)                   0.216% (1.51 mV)
+front end 0.5%   0.218% (1.52 mV)                   0.218% (1.53 mV)
+top       2.5%   1.187% (8.31 mV, at ``u_slice1``)  1.392% (9.74 mV, at ``u_slice2``)
 ========= ====== ================================== ==================================
 
-The worst sum on one rail is 2.299% + 0.377% = 2.68% of the 3% (VSS).
+The worst sum on one rail is 1.392% + 0.218% = 1.61% of the 3% (VSS).
+In release 1.1, at 309.6 mW, it was 2.68%.
 
 Views
 -----
@@ -288,7 +291,7 @@ layouts.
 Changes from release 1.1
 ------------------------
 
-- Power: 191.8 mW on the workload in place of 309.6 mW (Power above), from
+- Power: 190.9 mW on the workload in place of 309.6 mW (Power above), from
   clock gates on every SRAM and on idle register groups (Clock gates above).
 - Outline: unchanged, 394.2 x 197.1 um (77,697 um2). The clock gates
   lowered the slice's synthesized cell area, and the slice's core is held
