@@ -72,19 +72,20 @@ checks). The recorded figures in `runs/signoff.csv` come from a `--record`
 run of the same scripts on a clean checkout (run table).
 
 Closed: the engine's power at 190.9 mW against the locked 278.0 mW; the
-hold buffers of every level under their bounds (713, 1,038, 105); the front end's
-setup margin (+17.6 ps); the top's `scan_en` slew (240.1 ps) with
-its cause traced to a leaf bin that the keep-out crossed; the top's global
-route overflow from 397 tracks to 1, none over a physical track; the outlines, held at release
-1.1's; flat timing across the hierarchy at both corners in both modes, with
-the port budgets counted from the same reference as the top's sign-off; the
-clock gate review (design review, G1 to G10); the hand-off views of both
-revisions (`make views`). Open: the slice's mutants check in both revisions
-(`signoff/pending`), which leaves the slice and the tops that contain it
-open at the release bars. The five survivors are answered outside the locked
-testbench: three are caught by the dispatch stage's unit test and two are
-proved to change no output of the stage (`make unit`, `make
-dispatch-proofs`).
+hold buffers of every level under their bounds (713, 1,038, 105); the front
+end's setup margin (+17.6 ps); the top's `scan_en` slew (240.1 ps) with its
+cause traced to a leaf bin that the keep-out crossed; the outlines, held at
+release 1.1's; flat timing across the hierarchy at both corners in both
+modes, with the port budgets counted from the same reference as the top's
+sign-off; the clock gate review (design review, G1 to G10); the hand-off
+views of both revisions (`make views`). Open, each in `signoff/pending`:
+the slice's mutants check in both revisions, which leaves the slice and the
+tops that contain it failing at the release bars, and the global route
+overflow left before detailed routing, cut at the top from 397 tracks to 1
+and at the slice 2, none over a physical track. The slice's five survivors
+are answered outside the locked testbench: three are caught by the dispatch
+stage's unit test and two are proved to change no output of the stage
+(`make unit`, `make dispatch-proofs`).
 
 Weak points, each in its record:
 
