@@ -109,6 +109,7 @@ every level, --record        0ca4be7 sign-off        +17.6   0      +4.2   2    
 saturating slice, ECO at 80  e32d8a6 sign-off        +18.8   0      +5.0   2         0     -                 release 1.2, 170 cells
 CI on a clean clone          52e56bc CI              -       -      -      -         -     -                 15 passed, 0 failed
 release 1.2, every level     52e56bc sign-off        +17.6   0      +4.2   2         0     -                 release 1.2, 1 PASS, 4 FAIL (mutants)
+CI on a clean clone          0860567 CI              -       -      -      -         -     -                 15 passed, 0 failed
 ============================ ======= =============== ======= ====== ====== ========= ===== ================= ===================
 
 The trial placement rows name the commit whose flow scripts produced them.

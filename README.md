@@ -113,7 +113,7 @@ Weak points, each in its record:
   are estimates.
 
 CI on a clean clone of commit 52e56bc ran green (15 passed, 0 failed, 18
-minutes); the documents were committed after it. Figures that rest on the
+minutes), and so did one of 0860567 with the documents (17 minutes). Figures that rest on the
 SRAMs' typical-only views are estimates.
 The records behind each row are in `runs/`.
 
