@@ -73,7 +73,9 @@
       "+test=ring +seed=7",
       "+test=resets +seed=8 +verilator+rand+reset+2 +verilator+seed+8",
       "+test=resets +seed=9 +verilator+rand+reset+2 +verilator+seed+9",
-      "+test=random +seed=10"
+      "+test=random +seed=10",
+      "+test=dispatch +seed=12",
+      "+test=frontend +seed=13"
     ]
   },
   "spec": "doc/specification.rst",

@@ -144,7 +144,7 @@
    // INGRESS DRIVERS
    contribution port_parts [PORTS][$];
    int          port_beat [PORTS];
-@@ -2818,6 +2877,346 @@
+@@ -3034,6 +3093,346 @@
        check_registers();
      endtask
  
@@ -491,7 +491,7 @@
      // RUN SELECTION
      task automatic run_test();
        case (test_name)
-@@ -2865,6 +3264,11 @@
+@@ -3091,6 +3490,11 @@
            start_engine(100.0);
            test_random();
          end
@@ -503,7 +503,7 @@
          default: begin
            fail($sformatf("no test named %s", test_name));
          end
-@@ -2921,6 +3325,8 @@
+@@ -3147,6 +3551,8 @@
      slot_waits_allowed = 1'b0;
      slab_waits_allowed = 1'b0;
      cut_results = 0;
@@ -512,7 +512,7 @@
      background_busy = 1'b0;
      noise_on_idle = 1'b1;
      egress_ready_percent = 100;
-@@ -2942,7 +3348,7 @@
+@@ -3168,7 +3574,7 @@
      if (!$value$plusargs("period_ns=%f", core_period)) begin
        core_period = 1.0;
      end
@@ -523,8 +523,8 @@
      // The ring clock stays within 1% of 10 ns and drifts against the core clock
 --- a/tb/runs.txt
 +++ b/tb/runs.txt
-@@ -8,3 +8,4 @@
- +test=resets +seed=8 +verilator+rand+reset+2 +verilator+seed+8
- +test=resets +seed=9 +verilator+rand+reset+2 +verilator+seed+9
+@@ -10,3 +10,4 @@
  +test=random +seed=10
+ +test=dispatch +seed=12
+ +test=frontend +seed=13
 ++test=saturate +seed=11

@@ -1766,6 +1766,71 @@ module reduce_tb;
                        extra.finished_cycle - extra.parts[0].first_taken);
     endtask
 
+    // FRONT END COUNTERS
+    task automatic test_frontend();
+      egress_ready_percent = 90;
+      slot_countdown();
+      slot_wait_count(1);
+      set_wait_count(2);
+      check_registers();
+      counters_after_reset();
+    endtask
+
+    // Every slot of every slice holds a block of sixteen contributions at
+    // once. The later contributions go round the slots in turn, so each
+    // slot's lookup count passes through every value while the other slots of
+    // its slice are looked up in between. Slice s fills from port s alone, so
+    // block i takes slot i.
+    localparam int COUNTDOWN_PARTS = 16;
+
+    task automatic slot_countdown();
+      block_plan plans [SLICES][$];
+      block_plan plan;
+
+      for (int s = 0; s < SLICES; s++) begin
+        for (int i = 0; i < SLOTS; i++) begin
+          plan = new_plan(14'(s + 4 * i + 256 * 24), COUNTDOWN_PARTS);
+          plan.parts.push_back(exact_sparse(s, plan.tag, COUNTDOWN_PARTS - 1, i % 2));
+          for (int c = 1; c < COUNTDOWN_PARTS; c++) begin
+            plan.parts.push_back(exact_sparse((s + c + i) % PORTS, plan.tag, COUNTDOWN_PARTS - 1,
+                                              (c + i) % 2));
+          end
+          plan.slab = 1'b0;
+          hold_plan(plan);
+          plans[s].push_back(plan);
+          push_part(plan.parts[0]);
+        end
+      end
+      wait_ports(5000, "slot countdown setup");
+      wait_cycles(20);
+
+      for (int c = 1; c < COUNTDOWN_PARTS; c++) begin
+        for (int i = 0; i < SLOTS; i++) begin
+          for (int s = 0; s < SLICES; s++) begin
+            push_part(plans[s][i].parts[c]);
+          end
+        end
+      end
+      wait_idle(30000, "slot countdown");
+    endtask
+
+    // The waits above leave both wait counters nonzero, and a core reset
+    // taken while no lookup waits must still clear them
+    task automatic counters_after_reset();
+      int set_waits;
+      int slot_waits;
+
+      read_counter(REG_SET_WAITS, set_waits);
+      read_counter(REG_SLOT_WAITS, slot_waits);
+      if ((set_waits == 0) || (slot_waits == 0)) begin
+        fail($sformatf("SET_WAITS %0d and SLOT_WAITS %0d before the core reset, expected both nonzero",
+                       set_waits, slot_waits));
+      end
+      core_reset(60.0);
+      wait_ready(2000);
+      check_registers();
+    endtask
+
     // SLABS
     task automatic test_slab();
       egress_ready_percent = 90;
@@ -2168,6 +2233,157 @@ module reduce_tb;
       end
       egress_stopped = 1'b0;
       wait_idle(20000, "slab wait");
+    endtask
+
+    // DISPATCH TABLE
+    // A slice gives out its lowest free slot and its lowest free slab, so the
+    // n-th block opened from one port in an idle slice takes slot n, and its
+    // slabs go out in the order its blocks convert.
+    localparam int TABLE_TAGS = 256 * 56;
+
+    task automatic test_dispatch();
+      egress_ready_percent = 90;
+      slot_slab_index();
+      slot_room_threshold();
+      slot_reset_reuse();
+      check_registers();
+    endtask
+
+    // Slots 0 to 11 of each slice hold open blocks, the first two dense on
+    // slabs 0 and 1. The block in slot 12 passes T = 16 in its first
+    // contribution, converts onto slab 2, and takes its last sparse beats and
+    // a dense contribution there.
+    task automatic slot_slab_index();
+      block_plan plans[$];
+      block_plan plan;
+
+      for (int s = 0; s < SLICES; s++) begin
+        for (int i = 0; i < 12; i++) begin
+          plan = new_plan(14'(TABLE_TAGS + s + 4 * i), 2);
+          if (i < 2) begin
+            plan.parts.push_back(exact_dense(s, plan.tag, 1, 20));
+          end else begin
+            plan.parts.push_back(exact_sparse(s, plan.tag, 1, 2));
+            plan.slab = 1'b0;
+          end
+          plan.parts.push_back(exact_sparse((s + 1) % PORTS, plan.tag, 1, 3));
+          hold_plan(plan);
+          plans.push_back(plan);
+          push_part(plan.parts[0]);
+        end
+        plan = new_plan(14'(TABLE_TAGS + s + 4 * 12), 2);
+        plan.parts.push_back(exact_sparse(s, plan.tag, 1, 20));
+        plan.parts.push_back(exact_dense((s + 2) % PORTS, plan.tag, 1, 20));
+        hold_plan(plan);
+        plans.push_back(plan);
+        push_part(plan.parts[0]);
+      end
+      wait_ports(5000, "slot 12 setup");
+      wait_cycles(100);
+
+      foreach (plans[i]) begin
+        push_part(plans[i].parts[1]);
+      end
+      wait_idle(20000, "slot 12 on slab 2");
+    endtask
+
+    // At T = 20 the block in slot 17 opens with room for 18 more entries and
+    // ends its first contribution with exactly 20, so it stays a list. Six
+    // dense blocks below it hold slabs 0 to 5, and a dense block in slot 18
+    // must then take a seventh slab with no wait.
+    task automatic slot_room_threshold();
+      localparam int ROOM_THRESHOLD = 20;
+      block_plan plans[$];
+      block_plan plan;
+      int        none[$];
+      int        waits;
+
+      write_threshold(ROOM_THRESHOLD);
+      for (int s = 0; s < SLICES; s++) begin
+        for (int i = 0; i < 17; i++) begin
+          plan = new_plan(14'(TABLE_TAGS + 256 + s + 4 * i), 2);
+          if (i < 6) begin
+            plan.parts.push_back(exact_dense(s, plan.tag, 1, 20));
+          end else begin
+            plan.parts.push_back(exact_sparse(s, plan.tag, 1, 2));
+            plan.slab = 1'b0;
+          end
+          plan.parts.push_back(exact_sparse((s + 1) % PORTS, plan.tag, 1, 2));
+          hold_plan(plan);
+          plans.push_back(plan);
+          push_part(plan.parts[0]);
+        end
+        plan = new_plan(14'(TABLE_TAGS + 256 + s + 4 * 17), 2);
+        plan.parts.push_back(exact_sparse(s, plan.tag, 1, ROOM_THRESHOLD));
+        plan.parts.push_back(listed_sparse((s + 1) % PORTS, plan.tag, 1, none));
+        plan.slab = 1'b0;
+        hold_plan(plan);
+        plans.push_back(plan);
+        push_part(plan.parts[0]);
+      end
+      wait_ports(5000, "slot 17 setup");
+      wait_cycles(100);
+
+      // Seventh slab
+      for (int s = 0; s < SLICES; s++) begin
+        plan = new_plan(14'(TABLE_TAGS + 256 + s + 4 * 18), 2);
+        plan.parts.push_back(exact_dense(s, plan.tag, 1, 20));
+        plan.parts.push_back(exact_dense((s + 3) % PORTS, plan.tag, 1, 20));
+        hold_plan(plan);
+        plans.push_back(plan);
+        push_part(plan.parts[0]);
+      end
+      wait_cycles(200);
+      for (int s = 0; s < SLICES; s++) begin
+        read_counter(slice_register(REG_SLAB_WAITS, s), waits);
+        if (waits != 0) begin
+          fail($sformatf("SLAB_WAITS%0d reads %0d with six slabs and a list of %0d entries at T = %0d open",
+                         s, waits, ROOM_THRESHOLD, ROOM_THRESHOLD));
+        end
+      end
+
+      foreach (plans[i]) begin
+        push_part(plans[i].parts[1]);
+      end
+      wait_idle(20000, "slot 17 at T 20");
+      write_threshold(THRESHOLD_RESET);
+    endtask
+
+    // Slot 8 of each slice holds an open slab block when the core is reset.
+    // The switch resends the open blocks in their order, so the block is
+    // opened again in slot 8 as soon as the sweep ends. Only first
+    // contributions are in the plans at the reset, to keep that order.
+    task automatic slot_reset_reuse();
+      block_plan plans[$];
+      block_plan plan;
+
+      for (int s = 0; s < SLICES; s++) begin
+        for (int i = 0; i < 9; i++) begin
+          plan = new_plan(14'(TABLE_TAGS + 512 + s + 4 * i), 2);
+          if (i == 8) begin
+            plan.parts.push_back(exact_dense(s, plan.tag, 1, 20));
+          end else begin
+            plan.parts.push_back(exact_sparse(s, plan.tag, 1, 2));
+            plan.slab = 1'b0;
+          end
+          hold_plan(plan);
+          plans.push_back(plan);
+          push_part(plan.parts[0]);
+        end
+      end
+      wait_ports(5000, "slot 8 setup");
+      wait_cycles(50);
+
+      core_reset(50.0);
+      wait_ready(2000);
+      wait_ports(5000, "slot 8 after the reset");
+      wait_cycles(50);
+
+      foreach (plans[i]) begin
+        plans[i].parts.push_back(exact_sparse((plans[i].slice() + 1) % PORTS, plans[i].tag, 1, 3));
+        push_part(plans[i].parts[1]);
+      end
+      wait_idle(20000, "slot 8 after a core reset");
     endtask
 
     // FLOATING POINT
@@ -2836,10 +3052,20 @@ module reduce_tb;
           start_engine(100.0);
           test_directory();
         end
+        "frontend": begin
+          watchdog_ns = 100000.0;
+          start_engine(100.0);
+          test_frontend();
+        end
         "slab": begin
           watchdog_ns = 200000.0;
           start_engine(100.0);
           test_slab();
+        end
+        "dispatch": begin
+          watchdog_ns = 100000.0;
+          start_engine(100.0);
+          test_dispatch();
         end
         "fp": begin
           watchdog_ns = 100000.0;
