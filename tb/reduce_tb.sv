@@ -2243,23 +2243,25 @@ module reduce_tb;
 
     task automatic test_dispatch();
       egress_ready_percent = 90;
-      slot_slab_index();
+      slot_slab_index(12, 0);
+      slot_slab_index(19, 768);
       slot_room_threshold();
       slot_reset_reuse();
       check_registers();
     endtask
 
-    // Slots 0 to 11 of each slice hold open blocks, the first two dense on
-    // slabs 0 and 1. The block in slot 12 passes T = 16 in its first
-    // contribution, converts onto slab 2, and takes its last sparse beats and
-    // a dense contribution there.
-    task automatic slot_slab_index();
+    // The slots below the given one hold open blocks in each slice, the first
+    // two dense on slabs 0 and 1. The block in the given slot passes T = 16 in
+    // its first contribution, converts onto slab 2, and takes its last sparse
+    // beats and a dense contribution there. Slab index bit 1 is then set in
+    // that slot alone.
+    task automatic slot_slab_index(input int slot, input int tag_offset);
       block_plan plans[$];
       block_plan plan;
 
       for (int s = 0; s < SLICES; s++) begin
-        for (int i = 0; i < 12; i++) begin
-          plan = new_plan(14'(TABLE_TAGS + s + 4 * i), 2);
+        for (int i = 0; i < slot; i++) begin
+          plan = new_plan(14'(TABLE_TAGS + tag_offset + s + 4 * i), 2);
           if (i < 2) begin
             plan.parts.push_back(exact_dense(s, plan.tag, 1, 20));
           end else begin
@@ -2271,20 +2273,20 @@ module reduce_tb;
           plans.push_back(plan);
           push_part(plan.parts[0]);
         end
-        plan = new_plan(14'(TABLE_TAGS + s + 4 * 12), 2);
+        plan = new_plan(14'(TABLE_TAGS + tag_offset + s + 4 * slot), 2);
         plan.parts.push_back(exact_sparse(s, plan.tag, 1, 20));
         plan.parts.push_back(exact_dense((s + 2) % PORTS, plan.tag, 1, 20));
         hold_plan(plan);
         plans.push_back(plan);
         push_part(plan.parts[0]);
       end
-      wait_ports(5000, "slot 12 setup");
+      wait_ports(5000, $sformatf("slot %0d setup", slot));
       wait_cycles(100);
 
       foreach (plans[i]) begin
         push_part(plans[i].parts[1]);
       end
-      wait_idle(20000, "slot 12 on slab 2");
+      wait_idle(20000, $sformatf("slot %0d on slab 2", slot));
     endtask
 
     // At T = 20 the block in slot 17 opens with room for 18 more entries and
