@@ -74,8 +74,7 @@
       "+test=resets +seed=8 +verilator+rand+reset+2 +verilator+seed+8",
       "+test=resets +seed=9 +verilator+rand+reset+2 +verilator+seed+9",
       "+test=random +seed=10",
-      "+test=dispatch +seed=12",
-      "+test=frontend +seed=13",
+      "+test=tables +seed=12",
       "+test=saturate +seed=11"
     ]
   },

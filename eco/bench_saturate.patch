@@ -144,7 +144,7 @@
    // INGRESS DRIVERS
    contribution port_parts [PORTS][$];
    int          port_beat [PORTS];
-@@ -3036,6 +3095,346 @@
+@@ -3038,6 +3097,346 @@
        check_registers();
      endtask
  
@@ -491,7 +491,7 @@
      // RUN SELECTION
      task automatic run_test();
        case (test_name)
-@@ -3093,6 +3492,11 @@
+@@ -3091,6 +3490,11 @@
            start_engine(100.0);
            test_random();
          end
@@ -503,7 +503,7 @@
          default: begin
            fail($sformatf("no test named %s", test_name));
          end
-@@ -3149,6 +3553,8 @@
+@@ -3147,6 +3551,8 @@
      slot_waits_allowed = 1'b0;
      slab_waits_allowed = 1'b0;
      cut_results = 0;
@@ -512,7 +512,7 @@
      background_busy = 1'b0;
      noise_on_idle = 1'b1;
      egress_ready_percent = 100;
-@@ -3170,7 +3576,7 @@
+@@ -3168,7 +3574,7 @@
      if (!$value$plusargs("period_ns=%f", core_period)) begin
        core_period = 1.0;
      end
@@ -523,8 +523,8 @@
      // The ring clock stays within 1% of 10 ns and drifts against the core clock
 --- a/tb/runs.txt
 +++ b/tb/runs.txt
-@@ -10,3 +10,4 @@
+@@ -9,3 +9,4 @@
+ +test=resets +seed=9 +verilator+rand+reset+2 +verilator+seed+9
  +test=random +seed=10
- +test=dispatch +seed=12
- +test=frontend +seed=13
+ +test=tables +seed=12
 ++test=saturate +seed=11

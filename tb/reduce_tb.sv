@@ -1777,23 +1777,24 @@ module reduce_tb;
     endtask
 
     // Every slot of every slice holds a block of sixteen contributions at
-    // once. The later contributions go round the slots in turn, so each
-    // slot's lookup count passes through every value while the other slots of
-    // its slice are looked up in between. Slice s fills from port s alone, so
-    // block i takes slot i.
+    // once, so each slot's lookup count passes through every value. Slice s
+    // takes all its contributions from port s, which fixes the order of its
+    // lookups: block i opens slot i, and the later contributions go round the
+    // slots in alternate directions. A slot then sees an even number of other
+    // lookups of its slice between two of its own, and a count flop that
+    // toggles on each of them cannot cancel out.
     localparam int COUNTDOWN_PARTS = 16;
 
     task automatic slot_countdown();
       block_plan plans [SLICES][$];
       block_plan plan;
+      int        target;
 
       for (int s = 0; s < SLICES; s++) begin
-        for (int i = 0; i < SLOTS; i++) begin
-          plan = new_plan(14'(s + 4 * i + 256 * 24), COUNTDOWN_PARTS);
-          plan.parts.push_back(exact_sparse(s, plan.tag, COUNTDOWN_PARTS - 1, i % 2));
-          for (int c = 1; c < COUNTDOWN_PARTS; c++) begin
-            plan.parts.push_back(exact_sparse((s + c + i) % PORTS, plan.tag, COUNTDOWN_PARTS - 1,
-                                              (c + i) % 2));
+        for (int slot = 0; slot < SLOTS; slot++) begin
+          plan = new_plan(14'(s + 4 * slot + 256 * 24), COUNTDOWN_PARTS);
+          for (int c = 0; c < COUNTDOWN_PARTS; c++) begin
+            plan.parts.push_back(exact_sparse(s, plan.tag, COUNTDOWN_PARTS - 1, (c + slot) % 2));
           end
           plan.slab = 1'b0;
           hold_plan(plan);
@@ -1805,9 +1806,10 @@ module reduce_tb;
       wait_cycles(20);
 
       for (int c = 1; c < COUNTDOWN_PARTS; c++) begin
-        for (int i = 0; i < SLOTS; i++) begin
+        for (int step = 0; step < SLOTS; step++) begin
+          target = (c % 2 == 1) ? SLOTS - 1 - step : step;
           for (int s = 0; s < SLICES; s++) begin
-            push_part(plans[s][i].parts[c]);
+            push_part(plans[s][target].parts[c]);
           end
         end
       end
@@ -1815,7 +1817,7 @@ module reduce_tb;
     endtask
 
     // The waits above leave both wait counters nonzero, and a core reset
-    // taken while no lookup waits must still clear them
+    // taken while no lookup waits must still clear them.
     task automatic counters_after_reset();
       int set_waits;
       int slot_waits;
@@ -3054,20 +3056,16 @@ module reduce_tb;
           start_engine(100.0);
           test_directory();
         end
-        "frontend": begin
-          watchdog_ns = 100000.0;
-          start_engine(100.0);
-          test_frontend();
-        end
         "slab": begin
           watchdog_ns = 200000.0;
           start_engine(100.0);
           test_slab();
         end
-        "dispatch": begin
-          watchdog_ns = 100000.0;
+        "tables": begin
+          watchdog_ns = 150000.0;
           start_engine(100.0);
           test_dispatch();
+          test_frontend();
         end
         "fp": begin
           watchdog_ns = 100000.0;
