@@ -403,17 +403,15 @@ Each weak point below comes with the check that chip integration should make.
   sit on the ingress inputs (46) and on the encoder buffer SRAMs' inputs
   (36). Hold at FF is +8.7 ps at the top. The chip's SI-aware hold analysis
   should include them.
-- **Surviving mutants.** In release 1.2, 13 of the sign-off's drawn
-  mutants survive the locked testbench: six in the slice's dispatch stage
-  (five in the draw over all modules, one in the control draw), four in
-  the front end's control draw (directory slot counts and a register gate's
-  reset term) and three at the top (a beat output's first flag, the ring
-  bridge's result frame and one more in a slice's dispatch stage). Only the
-  slice misses its bar. Of the slice's six, a unit test of the dispatch
-  stage catches four and two are proved to change no output of the stage.
-  The others were not run again by hand in this release. The chip's own
-  tests should include a ring read cut by a core reset and a reset in the
-  middle of traffic.
+- **Surviving mutants.** In release 1.2.1 the testbench catches 27 of the
+  slice's 30 drawn mutants over all modules and 19 of 20 in control logic,
+  in both revisions, and the front end's control draw 19 of 20. The
+  survivors left in the slice change nothing at the engine's ports: two are
+  proved to change no output of the dispatch stage, one is a slot table
+  entry that a reset leaves stale but the next opening beat rewrites before
+  any read, and one moves a finishing conversion by a few cycles (mutants
+  record). The chip's own tests should include a ring read cut by a core
+  reset and a reset in the middle of traffic.
 - **Drive of** ``scan_en``. The top's ``scan_en`` tree is built after
   placement and reaches its slowest pin, an encoder input register in the
   middle channel, with 240.1 ps of slew at SS against the 320 ps limit (25%
@@ -432,6 +430,6 @@ Each weak point below comes with the check that chip integration should make.
   analysis has correspondingly less room.
 - **Clock gates.** The SRAM and register gates of release 1.2 (Clock gates
   above) are timed at SS and FF in both modes. The testbench was not
-  changed for them, and five mutants in the slice's dispatch stage survive
-  it. A unit test of the dispatch stage catches three of them and two are
-  proved to change no output of the stage (run record "Release 1.2").
+  changed for them in release 1.2. Release 1.2.1 adds bench runs that
+  reach the dispatch stage's slot table and the front end's slot counters
+  from the engine's ports (mutants record).

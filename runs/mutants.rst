@@ -76,3 +76,128 @@ valid low, when an access is passing node 0 on the reset edge. A simulator run
 with a ring read cut by a core reset showed this. Those bits stop at the
 encoder, which takes chain data only with valid, so a bench at the top cannot
 see them.
+
+Release 1.2.1: survivors caught at the engine's ports
+------------------------------------------------------
+
+Release 1.2 added clock gates to the slice's dispatch stage, and its release
+run (52e56bc) left the slice at 25 of 30 in both revisions, under the bar of
+85% over all modules. The draw and its seed are unchanged since then, since
+the RTL is. We added one bench run, ``+test=tables +seed=12``, with a 150 us
+watchdog. The sustained workload run is unchanged.
+
+- Dispatch scenarios. Blocks are opened from one port in each slice, so that
+  the n-th block takes slot n. A block in slot 12 and then one in slot 19
+  converts onto slab 2 while slabs 0 and 1 are held, and is summed there. A
+  list of exactly T = 20 entries stays a list in slot 17 while six dense
+  blocks hold slabs, and a seventh slab block must then see no slab wait
+  (``SLAB_WAITS`` of every slice reads 0). Slot 8 holds a slab block across
+  a core reset and is reopened as soon as the directory sweep ends.
+- Front end scenarios. Every slot of every slice holds a block of sixteen
+  contributions, and the later contributions go round the slots in
+  alternate directions, so that each slot's lookup count passes through
+  every value with an even number of other lookups of its slice in between.
+  A slot wait and a set wait follow, and a core reset taken while nothing
+  waits must clear both wait counters.
+
+The two sets of scenarios first ran as two runs (e573147). The saturating
+bench then held 13 runs, and the sign-off's design check allows 12, so they
+were joined into one run (6724cf7). The new run simulates about 39 us in
+1.3 s, and all runs together take about 13 s of the sign-off's 40 s.
+
+============================= ================= =================
+Level and draw                52e56bc           6724cf7
+============================= ================= =================
+``reduce_slice``, all         25 of 30 (FAIL)   27 of 30
+``reduce_slice``, control     19 of 20          19 of 20
+``reduce_slice_sat``, all     25 of 30 (FAIL)   27 of 30
+``reduce_slice_sat``, control 19 of 20          19 of 20
+``reduce_frontend``, all      30 of 30          30 of 30
+``reduce_frontend``, control  16 of 20          20 of 20
+``reduce_top``, all           28 of 30          28 of 30
+``reduce_top``, control       19 of 20          19 of 20
+``reduce_top_sat``, all       28 of 30          TOP27 of 30
+``reduce_top_sat``, control   19 of 20          TOP19 of 20
+============================= ================= =================
+
+The 52e56bc column is release 1.2's release run. The 6724cf7 column is
+release 1.2.1's release run. CI on a clean clone of the same commit
+gave the same counts at the slice, the front end and the top.
+
+Mutants that the command proves equivalent are left out of each count (one
+in the slice's draws and the top's, two in the saturating slice's draw over
+all modules).
+
+Survivors of release 1.2 and what catches them now:
+
+===== ====== =========================================== ===================
+Level Number Change                                      Caught by
+===== ====== =========================================== ===================
+slice 12     slab index bit 1 of slot 19 read inverted   tables run
+slice 21     bit 4 of slot 17's room dropped             tables run
+slice 24     slot 8's gate shut during reset             none (trace below)
+slice 2      slot 29 counts an opening beat's entries    none (proof)
+slice 16     conversion index cleared in BEAT            none (proof)
+slice 96     finish served between a beat's entries      none (trace below)
+front 92     slice 3 slot 29's count bit 0 inverted      tables run
+front 98     slice 1 slot 23's last-lookup flag          tables run
+front 99     slot wait counter gate shut during reset    tables run
+front 106    slice 2 slot 8's count bit 3 stuck at 0     tables run
+top   0      first flag dropped at slice 1's input       none (trace below)
+top   10     ring result data copied on every finish     none (trace below)
+top   108    slice 3 slot 14's room written every cycle  none (trace below)
+===== ====== =========================================== ===================
+
+Hand-made copies of the RTL with each caught change fail the new scenarios
+and pass without it. For example, slot 19's inverted slab bit gave ``tag
+3b4e: 8 result beats, expected 32``, slot 17's room gave ``SLAB_WAITS0 reads
+325 with six slabs and a list of 20 entries at T = 20 open``, and the slot
+wait gate gave ``register SLOT_WAITS (12) reads 0000016b, expected
+00000000``.
+
+Survivor 12 was first read as slot 12, and the dispatch stage's unit test
+and its proof model that slot. The command's note names bit 37 of the
+select's data input, and in its netlist that bit is driven by
+``g_slot[19].slab``, because synthesis packs the unpacked slot table with
+slot 0 at the top and selects with the inverted slot number. A run that
+covered only slot 12 passed on this mutant, so the scenario now converts
+slot 19 too. Front end 92 flips its count bit on every lookup of slice 3,
+because the inverted bit is fed back while the slot is not written. With the
+contributions sent round the slots in one direction, an odd number of flips
+came between two lookups of slot 29 and cancelled, so the mutant passed
+until the direction alternated.
+
+Survivor 24 cannot be seen at the ports. Slot 8's entry (slab flag, count,
+room, slab) keeps its value through the reset, and a probe in a scratch copy
+showed ``is_slab`` still set in the first cycle after it. But the front end
+holds ``ready`` low for the 256-cycle directory sweep, so the first beat of
+slot 8 after a reset always carries ``open``. With ``held_open`` set the
+stage reads a count of 0, the room from T and no slab flag, and the same
+beat rewrites the entry (``open_write``). The drain reads the slab flag only
+of slots in its completion queue, which a reset empties. The unit test
+catches the mutant because it reads the table directly.
+
+Survivor 96 only lets a finishing conversion start between the two entries
+of a sparse beat into an open slab block (``part`` is 1 only there). The
+second entry and the conversion go to different slots and slabs, a finish
+always finds a free slab, and completion order is unchanged, so only the
+drain's timing moves by a few cycles, which the interface leaves free. The
+case occurs eight times in the ring, resets and random runs, which pass on
+the mutant. The unit test catches it by its cycle-level checks.
+
+Top 0 drops the held first flag into slice 1, whose only use of
+``beat_first`` is to restart the dense beat index. That index is cleared by
+a core reset and steps once for each dense beat consumed, and the crossbar
+keeps a contribution's beats together, so it is back at 0 at every dense
+first beat because a dense contribution is exactly 32 beats. Only a dense
+contribution of another length would show the change, and the interface
+forbids it. Top 10 copies the returned data on writes and errors as well,
+but every node passes the data through unless it serves a mapped read, so
+those bytes are the frame's own. Top 108 writes slot 14's room in every
+cycle that the slot's gate is open. With a later beat held it writes the
+same value, with the opening beat held it writes T before the real write
+does, and after a finishing conversion the room is not read until the slot
+reopens. A copy of each change passed every run.
+
+Survivors 2 and 16 stay with their proofs (``make dispatch-proofs``) and
+inside the bar's allowance.

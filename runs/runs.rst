@@ -110,6 +110,9 @@ saturating slice, ECO at 80  e32d8a6 sign-off        +18.8   0      +5.0   2    
 CI on a clean clone          52e56bc CI              -       -      -      -         -     -                 15 passed, 0 failed
 release 1.2, every level     52e56bc sign-off        +17.6   0      +4.2   2         0     -                 release 1.2, 1 PASS, 4 FAIL (mutants)
 CI on a clean clone          0860567 CI              -       -      -      -         -     -                 15 passed, 0 failed
+release 1.2.1, first try     e573147 sign-off        +20.4   0      +4.2   2         0     -                 release 1.2.1, stopped, 13 runs
+CI on a clean clone          6724cf7 CI              -       -      -      -         -     -                 15 passed, 0 failed
+release 1.2.1, every level   6724cf7 sign-off        +17.6   0      +4.2   2         0     -                 release 1.2.1, 5 PASS
 ============================ ======= =============== ======= ====== ====== ========= ===== ================= ===================
 
 The trial placement rows name the commit whose flow scripts produced them.
@@ -152,3 +155,9 @@ mutants, the top failed only on its stale pending row for the record check,
 and the saturating top also failed its slack check, where the patched
 slice's view asked for a 1,006.8 ps period. The saturating levels were
 signed off with ``--record`` again after the ECO change of e32d8a6.
+
+The first release 1.2.1 run (e573147) signed off the slice and the front
+end and failed the saturating slice's design check, because the saturating
+bench held 13 runs and the command allows 12. It was stopped there, and the
+two new runs were joined into one (6724cf7). Its slice row gives the slice's
+figures, which equal release 1.2's.

@@ -23,15 +23,19 @@ the routed slice and front end.
 
 ## Status
 
-Release 1.2, power recovery. One `make signoff SIGNOFF_FLAGS=--release` from
-a clean checkout of commit 52e56bc rebuilt both revisions of every level from
-RTL to GDS, the saturation ECO included (run record "Release 1.2"). The front
-end gave SIGNOFF PASS with the release bars. The slice and the saturating slice
-failed only their mutants check, which the locked testbench decides
-(listed in `signoff/pending`), and the two tops failed only the levels
-check that follows from it. The run took 75 minutes and ended with
-exit status 2, since a level that is not signed off fails the target. The
-project's own checks all passed.
+Release 1.2.1 is release 1.2 with a better testbench. One `make signoff
+SIGNOFF_FLAGS=--release` from a clean checkout of commit 6724cf7 rebuilt both
+revisions of every level from RTL to GDS, the saturation ECO included, and
+every level gave SIGNOFF PASS with the release bars: the slice, the
+front end, the top, the saturating slice and the saturating top. The
+project's own checks all passed, and the run ended with exit status 0
+after 93 minutes (run record "Release 1.2.1"). The RTL, constraints, flow and layouts are those of release 1.2,
+and every figure of the layouts equals that release's. The testbench gained
+one run, which reaches the slice's slot table and the front end's slot
+counters from the engine's ports. It catches two of the slice's surviving
+mutants and four of the front end's, so the slice's mutants check passes
+with 27 of 30 in both revisions (mutants record).
+
 Release 1.2 clocks every SRAM only in its access cycles and gates idle
 register groups, which takes the engine from 309.6 to 190.9 mW on the
 dense workload, and it cuts the hold buffers at their causes: a repair
@@ -43,10 +47,10 @@ that pads only the ends that miss (run record "Power recovery for release
 1.2"). The RTL freeze was lifted for the clock gates only; the ports,
 function and outlines are unchanged.
 
-Figures of release 1.2 are from the release run of commit 52e56bc; those of
-release 1.1 from its release run of commit b3830e5.
+Figures of release 1.2.1 are from its release run of commit 6724cf7, those
+of release 1.1 from its release run of commit b3830e5.
 
-| Target | Release 1.1 (b3830e5) | Release 1.2 target | Base revision | Saturating revision |
+| Target | Release 1.1 (b3830e5) | Release 1.2.1 target | Base revision | Saturating revision |
 |---|---|---|---|---|
 | Engine power on the dense workload (`power_mw`, locked) | 309.6 mW | at most 278.0 mW | 190.9 mW | 190.9 mW |
 | Hold buffers: each slice, front end, top | 2,183, 4,597, 575 | at most 1,100, 2,300, 575 | 713, 1,038, 105 | the same at the top |
@@ -63,36 +67,35 @@ release 1.1 from its release run of commit b3830e5.
 | Top channels | 12.000 um | at most 12 um | 12.000 um | the same |
 | Global route overflow before detailed routing | top 397 tracks | none | slice 2 tracks, front end 0, top 1 (none over a physical track) | - |
 | Saturation ECO | 157 cells | at most 300 added or moved | - | 170 added, 0 moved |
-| Mutants caught | slice 27 of 30 | 26 of 30, 14 of 20 control | slice 25 and 19 of 20 (open), front end 30 and 16, top 28 and 19 | slice 25 and 19 (open) |
+| Mutants caught, all modules and control | slice 27 of 30 | 26 of 30 and 14 of 20 | slice 27 and 19 of 20, front end 30 and 20, top 28 and 19 | slice 27 and 19, top 28 and 19 |
 
-Every release 1.2 figure is from the release run of commit 52e56bc, the
-sign-off command's figures at each level and the project's own checks
-(`make hold-buffers`, `make clock-figures`, flat timing, floorplan and SLVT
-checks). The recorded figures in `runs/signoff.csv` come from a `--record`
-run of the same scripts on a clean checkout (run table).
+Every figure is from the release run of commit 6724cf7, the sign-off
+command's figures at each level and the project's own checks (`make
+hold-buffers`, `make clock-figures`, flat timing, floorplan and SLVT checks).
+The recorded figures in `runs/signoff.csv` come from a `--record` run of
+release 1.2 on a clean checkout (run table), and the release run's record
+checks found the same layouts.
 
 Closed: the engine's power at 190.9 mW against the locked 278.0 mW; the
 hold buffers of every level under their bounds (713, 1,038, 105); the front
 end's setup margin (+17.6 ps); the top's `scan_en` slew (240.1 ps) with its
 cause traced to a leaf bin that the keep-out crossed; the outlines, held at
 release 1.1's; flat timing across the hierarchy at both corners in both
-modes, with the port budgets counted from the same reference as the top's
-sign-off; the clock gate review (design review, G1 to G10); the hand-off
-views of both revisions (`make views`). Open, each in `signoff/pending`:
-the slice's mutants check in both revisions, which leaves the slice and the
-tops that contain it failing at the release bars, and the global route
-overflow left before detailed routing, cut at the top from 397 tracks to 1
-and at the slice 2, none over a physical track. The slice's five survivors
-are answered outside the locked testbench: three are caught by the dispatch
-stage's unit test and two are proved to change no output of the stage
-(`make unit`, `make dispatch-proofs`).
+modes; the mutants check at every level in both revisions; the clock gate
+review (design review, G1 to G10); the hand-off views of both revisions
+(`make views`). Open, in `signoff/pending`: the global route overflow left
+before detailed routing, cut at the top from 397 tracks to 1 and at the
+slice 2, none over a physical track.
 
 Weak points, each in its record:
 
-- The slice's mutants check stands open in `signoff/pending` for both
-  revisions, since the testbench could not be changed in this release
-  (25 of 30 caught, at least 26). One proof of a survivor assumes that the
-  drain finishes list blocks only, which the slice's drain does.
+- Four of the slice's drawn mutants and three of the top's survive the
+  testbench, inside the bars. None changes the engine's ports: two are
+  proved to change no output of the dispatch stage, and the others are
+  traced in the mutants record. The dispatch stage's unit test and its slab
+  proof model slot 12, while the drawn slab mutant sits in slot 19 (mutants
+  record). One proof assumes that the drain finishes list blocks only,
+  which the slice's drain does.
 - The slice starts detailed routing with 2 tracks over the adjusted
   capacity, at slab bank 1's pin column and in the strip under the macros,
   on edges with free tracks. Lower reserves on M2 and M3 moved the track
@@ -112,8 +115,8 @@ Weak points, each in its record:
 - The SRAMs have typical-only views, derated 10%, so figures resting on them
   are estimates.
 
-CI on a clean clone of commit 52e56bc ran green (15 passed, 0 failed, 18
-minutes), and so did one of 0860567 with the documents (17 minutes). Figures that rest on the
+CI on a clean clone of commit 6724cf7 ran green (15 passed, 0 failed, 19
+minutes, next to the release run). Figures that rest on the
 SRAMs' typical-only views are estimates.
 The records behind each row are in `runs/`.
 
