@@ -111,6 +111,7 @@ CI on a clean clone          52e56bc CI              -       -      -      -    
 release 1.2, every level     52e56bc sign-off        +17.6   0      +4.2   2         0     -                 release 1.2, 1 PASS, 4 FAIL (mutants)
 CI on a clean clone          0860567 CI              -       -      -      -         -     -                 15 passed, 0 failed
 release 1.2.1, first try     e573147 sign-off        +20.4   0      +4.2   2         0     -                 release 1.2.1, stopped, 13 runs
+slice mutants, slot 19      e450d14 sign-off        -       -      -      -         -     -                 release 1.2.1, 27 of 30
 CI on a clean clone          6724cf7 CI              -       -      -      -         -     -                 15 passed, 0 failed
 release 1.2.1, every level   6724cf7 sign-off        +17.6   0      +4.2   2         0     -                 release 1.2.1, 5 PASS
 ============================ ======= =============== ======= ====== ====== ========= ===== ================= ===================
@@ -160,4 +161,6 @@ The first release 1.2.1 run (e573147) signed off the slice and the front
 end and failed the saturating slice's design check, because the saturating
 bench held 13 runs and the command allows 12. It was stopped there, and the
 two new runs were joined into one (6724cf7). Its slice row gives the slice's
-figures, which equal release 1.2's.
+figures, which equal release 1.2's. The e450d14 row is ``signoff run --only
+bench,coverage,mutants`` of the slice and the saturating slice on release
+1.2's layouts, after the slot 19 scenario was added: 27 of 30 in both.
