@@ -111,7 +111,7 @@ CI on a clean clone          52e56bc CI              -       -      -      -    
 release 1.2, every level     52e56bc sign-off        +17.6   0      +4.2   2         0     -                 release 1.2, 1 PASS, 4 FAIL (mutants)
 CI on a clean clone          0860567 CI              -       -      -      -         -     -                 15 passed, 0 failed
 release 1.2.1, first try     e573147 sign-off        +20.4   0      +4.2   2         0     -                 release 1.2.1, stopped, 13 runs
-slice mutants, slot 19      e450d14 sign-off        -       -      -      -         -     -                 release 1.2.1, 27 of 30
+slice mutants, slot 19       e450d14 sign-off        -       -      -      -         -     -                 release 1.2.1, 27 of 30
 CI on a clean clone          6724cf7 CI              -       -      -      -         -     -                 15 passed, 0 failed
 release 1.2.1, every level   6724cf7 sign-off        +17.6   0      +4.2   2         0     -                 release 1.2.1, 5 PASS
 ============================ ======= =============== ======= ====== ====== ========= ===== ================= ===================
