@@ -13,9 +13,9 @@ SAT_LIBERTY := $(FLOW_LIBS)/asap7sc7p5t_*_SS_nldm_*.lib* $(FLOW_LIBS)/fakeram_25
 
 synth-reduce_slice_sat: $(SAT_BUILD)/synth.v
 
-$(SAT_BUILD)/synth.v: $(ECO_SRC)/applied constraints/reduce_slice_func.sdc tools/synth.tcl
+$(SAT_BUILD)/synth.v: $(ECO_SRC)/applied $(call GRADE_SDC,reduce_slice) tools/synth.tcl
 	@mkdir -p $(@D)
-	gatesyn tools/synth.tcl reduce_slice $(@D) $(ECO_SRC)/rtl > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; exit 1)
+	gatesyn tools/synth.tcl reduce_slice $(@D) $(ECO_SRC)/rtl $(call GRADE_SDC,reduce_slice) > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; exit 1)
 	@grep -h "FLOW-040" $(@D)/synth.log
 
 $(SAT_BUILD)/eco_edits.tcl: $(SAT_BUILD)/synth.v $(SLICE_RESULTS)/6_final.v scripts/eco_patch.py
@@ -38,9 +38,9 @@ eco-reduce_slice: $(SAT_BUILD)/eco_edits.tcl flow/reduce_slice/eco.tcl
 	grep -h "FLW-030[16]" $(SAT_BUILD)/eco.log
 
 # Views of the patched slice, as for the base slice (tools/levels.mk)
-views-reduce_slice_sat: $(SAT_RESULTS)/6_final.odb constraints/reduce_slice_func.sdc flow/common/views.tcl
+views-reduce_slice_sat: $(SAT_RESULTS)/6_final.odb $(call GRADE_SDC,reduce_slice) flow/common/views.tcl
 	mkdir -p $(SAT_BUILD)/views
-	grep -v set_driving_cell constraints/reduce_slice_func.sdc > $(SAT_BUILD)/views/reduce_slice_views.sdc
+	grep -v set_driving_cell $(call GRADE_SDC,reduce_slice) > $(SAT_BUILD)/views/reduce_slice_views.sdc
 	for corner in $(LEVEL_VIEW_CORNERS); do \
 	  VIEW_LEVEL=reduce_slice VIEW_CORNER=$$corner VIEW_MACROS="$(LEVEL_VIEW_MACROS_reduce_slice)" \
 	  VIEW_ODB=$(SAT_RESULTS)/6_final.odb VIEW_SPEF=$(SAT_RESULTS)/6_final.spef \
@@ -73,7 +73,7 @@ gds-reduce_top_sat:
 # The project's own checks read each level's build by a fixed layout, so the
 # saturating hierarchy gets a folder of links: the base top and front end,
 # and the patched slice's results and netlist under the base slice's names.
-SAT_FLOW := $(BUILD)/flow_sat
+SAT_FLOW := $(BUILD)/flow_sat$(GRADE_TAG)
 
 .PHONY: sat-flow scan-shift-sat x-check-sat flat-timing-sat
 
@@ -89,18 +89,18 @@ sat-flow:
 	ln -s $(abspath $(SAT_BUILD)/views) $(SAT_FLOW)/reduce_slice/views
 
 scan-shift-sat: sat-flow
-	$(MAKE) --no-print-directory scan-shift SCAN_FLOW=$(SAT_FLOW) SCAN_BUILD=$(BUILD)/scan_sat
+	$(MAKE) --no-print-directory scan-shift SCAN_FLOW=$(SAT_FLOW) SCAN_BUILD=$(BUILD)/scan_sat$(GRADE_TAG)
 
 x-check-sat: eco-sources
-	$(MAKE) --no-print-directory x-check X_SOURCE=$(ECO_SRC)/rtl SCAN_BUILD=$(BUILD)/scan_sat
+	$(MAKE) --no-print-directory x-check X_SOURCE=$(ECO_SRC)/rtl SCAN_BUILD=$(BUILD)/scan_sat$(GRADE_TAG)
 
 flat-timing-sat: sat-flow
-	$(MAKE) --no-print-directory flat-timing FLOW_BUILD=$(SAT_FLOW) FLAT_BUILD=$(BUILD)/flat_sat
+	$(MAKE) --no-print-directory flat-timing FLOW_BUILD=$(SAT_FLOW) FLAT_BUILD=$(BUILD)/flat_sat$(GRADE_TAG)
 
 views-sat: sat-flow
 
 # The SLVT share of the patched slice, from its final DEF
 check-slvt-sat:
-	mkdir -p $(BUILD)/checks_sat/reduce_slice
-	cp $(SAT_BUILD)/final.def $(BUILD)/checks_sat/reduce_slice/placed.def
-	$(MAKE) --no-print-directory check-slvt-reduce_slice CHECK_BUILD=$(BUILD)/checks_sat CHECK_LOGS=$(BUILD)/checks_sat
+	mkdir -p $(BUILD)/checks_sat$(GRADE_TAG)/reduce_slice
+	cp $(SAT_BUILD)/final.def $(BUILD)/checks_sat$(GRADE_TAG)/reduce_slice/placed.def
+	$(MAKE) --no-print-directory check-slvt-reduce_slice CHECK_BUILD=$(BUILD)/checks_sat$(GRADE_TAG) CHECK_LOGS=$(BUILD)/checks_sat$(GRADE_TAG)

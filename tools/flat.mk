@@ -1,4 +1,4 @@
-FLAT_BUILD ?= $(BUILD)/flat
+FLAT_BUILD ?= $(BUILD)/flat$(GRADE_TAG)
 FLAT_MODES := func shift
 FLAT_CORNERS := slow fast
 
@@ -12,7 +12,7 @@ flat-timing:
 	mkdir -p $(FLAT_BUILD)
 	for mode in $(FLAT_MODES); do \
 	  for corner in $(FLAT_CORNERS); do \
-	    FLAT_FLOW=$(FLOW_BUILD) FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_REPORT=$(FLAT_BUILD)/$${mode}_$$corner.rpt \
+	    FLAT_FLOW=$(FLOW_BUILD) FLAT_SDC=constraints/reduce_top$$([ $$mode = shift ] || echo "$(GRADE_TAG)")_$$mode.sdc FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_REPORT=$(FLAT_BUILD)/$${mode}_$$corner.rpt \
 	      timeout 900 $(LAYPNR) -threads $(FLOW_THREADS) -exit -no_splash scripts/flat_timing.tcl > $(FLAT_BUILD)/$${mode}_$$corner.log 2>&1 \
 	      || { tail -5 $(FLAT_BUILD)/$${mode}_$$corner.log; exit 1; }; \
 	    grep -q "^hold tns" $(FLAT_BUILD)/$${mode}_$$corner.rpt || { echo "no slack in $(FLAT_BUILD)/$${mode}_$$corner.rpt"; exit 1; }; \

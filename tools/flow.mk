@@ -1,4 +1,9 @@
-FLOW_BUILD ?= $(BUILD)/flow
+# GRADE_TAG (Makefile) is empty for the 1.0 GHz grade and _fast for the 1.1 GHz
+# grade, which builds from the same RTL in a folder of its own with its own
+# functional SDC. The shift SDCs serve both grades.
+GRADE_TAG ?=
+GRADE_SDC = constraints/$(1)$(GRADE_TAG)_func.sdc
+FLOW_BUILD ?= $(BUILD)/flow$(GRADE_TAG)
 FLOW_THREADS ?= 4
 LAYPNR ?= $(shell command -v laypnr)
 FLOW_RTL := $(sort $(wildcard rtl/*.sv))
@@ -16,9 +21,9 @@ FLOW_PLACED_LEVELS := reduce_slice
 synth-%: $(FLOW_BUILD)/%/synth.v
 	@cat $(FLOW_BUILD)/$*/synth_report.txt
 
-$(FLOW_BUILD)/%/synth.v: $(FLOW_RTL) constraints/%_func.sdc tools/synth.tcl
+$(FLOW_BUILD)/%/synth.v: $(FLOW_RTL) constraints/%$(GRADE_TAG)_func.sdc tools/synth.tcl
 	@mkdir -p $(@D)
-	gatesyn tools/synth.tcl $* $(@D) > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; exit 1)
+	gatesyn tools/synth.tcl $* $(@D) rtl constraints/$*$(GRADE_TAG)_func.sdc > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; exit 1)
 	@grep -h "FLOW-040" $(@D)/synth.log
 
 # CONSTRAINTS
@@ -32,9 +37,10 @@ check-sdc-%: $(FLOW_BUILD)/%/constraints_func.rpt $(FLOW_BUILD)/%/constraints_sh
 
 $(FLOW_BUILD)/reduce_top/constraints_func.rpt $(FLOW_BUILD)/reduce_top/constraints_shift.rpt: $(FLOW_BUILD)/reduce_slice/synth.v $(FLOW_BUILD)/reduce_frontend/synth.v
 
-$(FLOW_BUILD)/%/constraints_func.rpt $(FLOW_BUILD)/%/constraints_shift.rpt: $(FLOW_BUILD)/%/synth.v constraints/%_func.sdc constraints/%_shift.sdc flow/common/check_constraints.tcl
+$(FLOW_BUILD)/%/constraints_func.rpt $(FLOW_BUILD)/%/constraints_shift.rpt: $(FLOW_BUILD)/%/synth.v constraints/%$(GRADE_TAG)_func.sdc constraints/%_shift.sdc flow/common/check_constraints.tcl
 	for mode in func shift; do \
-	  CHECK_TOP=$* CHECK_SDC=constraints/$*_$$mode.sdc \
+	  sdc=constraints/$*_$$mode.sdc; [ $$mode = shift ] || sdc=constraints/$*$(GRADE_TAG)_func.sdc; \
+	  CHECK_TOP=$* CHECK_SDC=$$sdc \
 	  CHECK_NETLISTS="$(call FLOW_CHECK_NETLISTS,$*)" \
 	  CHECK_REPORT=$(FLOW_BUILD)/$*/constraints_$$mode.rpt \
 	  sta -no_init -exit flow/common/check_constraints.tcl > $(FLOW_BUILD)/$*/constraints_$$mode.log 2>&1 \
@@ -58,14 +64,15 @@ FLOW_ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   OPENROAD_EXE=$(LAYPNR) \
   SYNTH_NETLIST_FILES=$(abspath $(FLOW_BUILD)/$(1)/synth.v) \
   NUM_CORES=$(FLOW_THREADS) \
+  GRADE_TAG=$(GRADE_TAG) \
   -o $(abspath $(call FLOW_RESULTS,$(1)))/1_2_yosys.v \
   -o $(abspath $(call FLOW_RESULTS,$(1)))/1_2_yosys.sdc
 
 define FLOW_LAYOUT_RULES
-$(call FLOW_RESULTS,$(1))/1_2_yosys.v: $(FLOW_BUILD)/$(1)/synth.v constraints/$(1)_func.sdc
+$(call FLOW_RESULTS,$(1))/1_2_yosys.v: $(FLOW_BUILD)/$(1)/synth.v $(call GRADE_SDC,$(1))
 	mkdir -p $$(@D)
 	cp $$< $$@
-	cp constraints/$(1)_func.sdc $$(@D)/1_2_yosys.sdc
+	cp $(call GRADE_SDC,$(1)) $$(@D)/1_2_yosys.sdc
 
 floorplan-$(1): $(call FLOW_RESULTS,$(1))/1_2_yosys.v
 	$(call FLOW_ORFS,$(1)) do-1_synth do-floorplan do-3_1_place_gp_skip_io do-3_2_place_iop

@@ -11,10 +11,10 @@ TOP_RESULTS := $(call FLOW_RESULTS,reduce_top)
 TOP_VIEWS := $(FLOW_BUILD)/reduce_frontend/views/reduce_frontend.lef $(FLOW_BUILD)/reduce_slice/views/reduce_slice.lef
 TOP_DEFS = STAGE_RESULTS=$(TOP_RESULTS) $(LAYPNR) -exit -no_splash flow/common/write_defs.tcl > $(FLOW_BUILD)/reduce_top/defs.log 2>&1
 
-$(TOP_RESULTS)/1_2_yosys.v: $(FLOW_BUILD)/reduce_top/synth.v constraints/reduce_top_func.sdc
+$(TOP_RESULTS)/1_2_yosys.v: $(FLOW_BUILD)/reduce_top/synth.v $(call GRADE_SDC,reduce_top)
 	mkdir -p $(@D)
 	cp $< $@
-	cp constraints/reduce_top_func.sdc $(@D)/1_2_yosys.sdc
+	cp $(call GRADE_SDC,reduce_top) $(@D)/1_2_yosys.sdc
 
 floorplan-reduce_top: $(TOP_RESULTS)/1_2_yosys.v $(FLOW_BUILD)/reduce_top/outline.mk
 	$(call FLOW_ORFS,reduce_top) do-1_synth do-floorplan do-3_1_place_gp_skip_io do-3_2_place_iop
@@ -115,7 +115,7 @@ clock-figures-reduce_top:
 	rm -f $(FIGURES_OUT).rpt
 	FIGURES_ODB=$(FIGURES_RESULTS)/$(FIGURES_STAGE).odb \
 	  FIGURES_SPEF=$(if $(filter 6_final,$(FIGURES_STAGE)),$(FIGURES_RESULTS)/6_final.spef) \
-	  FIGURES_PARTITIONS=$(FIGURES_PARTITIONS) FIGURES_SDC=constraints/reduce_top_func.sdc \
+	  FIGURES_PARTITIONS=$(FIGURES_PARTITIONS) FIGURES_SDC=$(call GRADE_SDC,reduce_top) \
 	  FIGURES_MAX_HOLD_BUFFERS=$(FIGURES_MAX_HOLD_BUFFERS) FIGURES_MAX_SPREAD_PS=$(FIGURES_MAX_SPREAD_PS) \
 	  FIGURES_MAX_SCAN_EN_SLEW_PS=$(FIGURES_MAX_SCAN_EN_SLEW_PS) \
 	  FIGURES_REPORT=$(FIGURES_OUT).rpt \
@@ -153,9 +153,9 @@ LEVEL_VIEW_MACROS_reduce_slice := fakeram_256x64 fakeregfile_128x64
 LEVEL_VIEW_MACROS_reduce_frontend := fakeram7_256x34
 
 define LEVEL_VIEW_RULES
-$(FLOW_BUILD)/$(1)/views/$(1).lef: $(call FLOW_RESULTS,$(1))/6_final.odb constraints/$(1)_func.sdc flow/common/views.tcl
+$(FLOW_BUILD)/$(1)/views/$(1).lef: $(call FLOW_RESULTS,$(1))/6_final.odb $(call GRADE_SDC,$(1)) flow/common/views.tcl
 	mkdir -p $$(@D)
-	grep -v set_driving_cell constraints/$(1)_func.sdc > $$(@D)/$(1)_views.sdc
+	grep -v set_driving_cell $(call GRADE_SDC,$(1)) > $$(@D)/$(1)_views.sdc
 	for corner in $(LEVEL_VIEW_CORNERS); do \
 	  VIEW_LEVEL=$(1) VIEW_CORNER=$$$$corner VIEW_MACROS="$(LEVEL_VIEW_MACROS_$(1))" \
 	  VIEW_ODB=$(call FLOW_RESULTS,$(1))/6_final.odb VIEW_SPEF=$(call FLOW_RESULTS,$(1))/6_final.spef \
@@ -176,7 +176,7 @@ $(foreach level,reduce_frontend reduce_slice,$(eval $(call LEVEL_VIEW_RULES,$(le
 # SDC of each mode. The kit has one set of extraction rules, so a level's SPEF
 # is the same at every corner. The saturating revision takes its partitions
 # from the links of tools/eco.mk.
-HANDOFF_DIR := $(BUILD)/handoff
+HANDOFF_DIR := $(BUILD)/handoff$(GRADE_TAG)
 
 .PHONY: views views-base views-sat
 
@@ -187,7 +187,7 @@ define HANDOFF_RULES
 views-$(1): $(TOP_RESULTS)/6_final.odb $(3) flow/reduce_top/views.tcl
 	rm -rf $(HANDOFF_DIR)/$(1)
 	mkdir -p $(HANDOFF_DIR)/$(1)
-	grep -v set_driving_cell constraints/reduce_top_func.sdc > $(HANDOFF_DIR)/$(1)/reduce_top_views.sdc
+	grep -v set_driving_cell $(call GRADE_SDC,reduce_top) > $(HANDOFF_DIR)/$(1)/reduce_top_views.sdc
 	for corner in $(LEVEL_VIEW_CORNERS); do \
 	  VIEW_CORNER=$$$$corner VIEW_PARTITIONS=$(2) VIEW_ODB=$(TOP_RESULTS)/6_final.odb \
 	  VIEW_SPEF=$(TOP_RESULTS)/6_final.spef VIEW_SDC=$(HANDOFF_DIR)/$(1)/reduce_top_views.sdc VIEW_DIR=$(HANDOFF_DIR)/$(1) \
@@ -204,11 +204,11 @@ views-$(1): $(TOP_RESULTS)/6_final.odb $(3) flow/reduce_top/views.tcl
 	  cp $(2)/$$$$level/final.v $(HANDOFF_DIR)/$(1)/$$$$level.v; \
 	  cp $(2)/$$$$level/views/$$$${level}_*.lib $(2)/$$$$level/views/$$$$level.lef $(HANDOFF_DIR)/$(1)/; \
 	done
-	cp constraints/reduce_top_func.sdc constraints/reduce_top_shift.sdc $(HANDOFF_DIR)/$(1)/
+	cp $(call GRADE_SDC,reduce_top) constraints/reduce_top_shift.sdc $(HANDOFF_DIR)/$(1)/
 	ls $(HANDOFF_DIR)/$(1)
 endef
 $(eval $(call HANDOFF_RULES,base,$(FLOW_BUILD),$(FLOW_BUILD)/reduce_top/final.gds))
-$(eval $(call HANDOFF_RULES,sat,$(BUILD)/flow_sat,$(FLOW_BUILD)/reduce_top_sat/final.gds))
+$(eval $(call HANDOFF_RULES,sat,$(BUILD)/flow_sat$(GRADE_TAG),$(FLOW_BUILD)/reduce_top_sat/final.gds))
 
 # AREAS
 # Cells, cell area, macro area and core area of each level's synthesized,

@@ -1,10 +1,11 @@
 SCAN_MAKEFILE := $(lastword $(MAKEFILE_LIST))
 SHELL := /bin/bash
 BUILD ?= build
-FLOW_BUILD ?= $(BUILD)/flow
+GRADE_TAG ?= $(if $(GRADE),_$(GRADE))
+FLOW_BUILD ?= $(BUILD)/flow$(GRADE_TAG)
 LAYPNR ?= $(shell command -v laypnr)
 
-SCAN_BUILD ?= $(BUILD)/scan
+SCAN_BUILD ?= $(BUILD)/scan$(GRADE_TAG)
 SCAN_FLOW ?= $(FLOW_BUILD)
 SCAN_THREADS ?= 4
 SCAN_LEVELS ?= reduce_slice reduce_frontend reduce_top

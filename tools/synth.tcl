@@ -1,6 +1,10 @@
-lassign $argv level out_dir rtl_dir   ;# from the project root
+lassign $argv level out_dir rtl_dir sdc   ;# from the project root
 if {$rtl_dir eq ""} {
   set rtl_dir rtl
+}
+# The functional SDC of the speed grade, the 1.0 GHz grade's by default
+if {$sdc eq ""} {
+  set sdc constraints/${level}_func.sdc
 }
 file mkdir $out_dir
 
@@ -62,7 +66,7 @@ if {$level eq "reduce_top"} {
 read_rtl -top $level $package {*}$sources
 
 # CONSTRAINTS
-read_sdc -read_dir /opt/signoff constraints/${level}_func.sdc
+read_sdc -read_dir /opt/signoff $sdc
 
 # Port budgets count from the mean arrival at the registers, not from the clock
 # source, so synthesis must not charge the tree's depth to port paths.
