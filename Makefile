@@ -8,6 +8,17 @@ BUILD ?= build
 THREADS ?= 4
 LEVELS := reduce_slice reduce_frontend reduce_top
 
+# SPEED GRADES
+# Without GRADE, make builds and signs off the 1.0 GHz grade under build/flow.
+# GRADE=fast builds the 1.1 GHz grade (0.909 ns) from the same RTL under
+# build/flow_fast, with the functional SDCs, designs and sign-off
+# configurations whose names end in _fast (scripts/fast_grade.sh).
+GRADE ?=
+ifneq ($(filter-out fast,$(GRADE)),)
+$(error GRADE is empty for the 1.0 GHz grade or fast for the 1.1 GHz grade, not $(GRADE))
+endif
+GRADE_TAG := $(if $(GRADE),_$(GRADE))
+
 all: test
 
 # UNIT TESTS
@@ -182,23 +193,24 @@ SIGNOFF_JOBS ?= 6
 PARTITION_THREADS := 8
 TOP_THREADS := 6
 ECO_THREADS := 8
-SIGNOFF_LEVELS := $(LEVELS) reduce_slice_sat reduce_top_sat
+SIGNOFF_LEVELS := $(addsuffix $(GRADE_TAG),$(LEVELS) reduce_slice_sat reduce_top_sat)
+SCRIPTS_LOG := $(BUILD)/signoff/scripts$(GRADE_TAG)
 
 signoff:
 	$(MAKE) -j2 --no-print-directory layout-reduce_slice layout-reduce_frontend FLOW_THREADS=$(PARTITION_THREADS)
 	$(MAKE) --no-print-directory place-reduce_top FLOW_THREADS=$(TOP_THREADS)
 	$(MAKE) -j2 --no-print-directory gds-reduce_top signoff-partitions FLOW_THREADS=$(TOP_THREADS)
-	$(MAKE) --no-print-directory signoff-reduce_top SIGNOFF_JOBS=14
+	$(MAKE) --no-print-directory signoff-reduce_top$(GRADE_TAG) SIGNOFF_JOBS=14
 	$(MAKE) --no-print-directory gds-reduce_top_sat FLOW_THREADS=$(TOP_THREADS)
-	$(MAKE) --no-print-directory signoff-reduce_top_sat SIGNOFF_JOBS=14
+	$(MAKE) --no-print-directory signoff-reduce_top_sat$(GRADE_TAG) SIGNOFF_JOBS=14
 	$(MAKE) -k --no-print-directory scan-shift scan-shift-cases x-check x-check-cases flat-timing check-levels \
-	  clock-figures hold-buffers scan-shift-sat x-check-sat flat-timing-sat check-slvt-sat > $(BUILD)/signoff/scripts.log 2>&1; \
-	  echo $$? > $(BUILD)/signoff/scripts.status; grep -E '^(PASS|FAIL) |passed, ' $(BUILD)/signoff/scripts.log
+	  clock-figures hold-buffers scan-shift-sat x-check-sat flat-timing-sat check-slvt-sat > $(SCRIPTS_LOG).log 2>&1; \
+	  echo $$? > $(SCRIPTS_LOG).status; grep -E '^(PASS|FAIL) |passed, ' $(SCRIPTS_LOG).log
 	$(MAKE) --no-print-directory views FLOW_THREADS=$(TOP_THREADS)
 	@grep -H '^SIGNOFF' $(foreach level,$(SIGNOFF_LEVELS),$(BUILD)/signoff/$(level).log)
-	@test "$$(cat $(BUILD)/signoff/scripts.status)" = 0 || echo "the project's own checks failed (build/signoff/scripts.log)"
+	@test "$$(cat $(SCRIPTS_LOG).status)" = 0 || echo "the project's own checks failed ($(SCRIPTS_LOG).log)"
 	@! grep -q '^SIGNOFF \(FAIL\|ERROR\)' $(foreach level,$(SIGNOFF_LEVELS),$(BUILD)/signoff/$(level).log)
-	@test "$$(cat $(BUILD)/signoff/scripts.status)" = 0
+	@test "$$(cat $(SCRIPTS_LOG).status)" = 0
 
 # The top's hold buffers and scan_en slew at its final stage, and the spread
 # of clock arrival over its own registers after the tree, against their
@@ -219,11 +231,11 @@ layout-%:
 	$(MAKE) --no-print-directory gds-$*
 
 signoff-partitions:
-	$(MAKE) --no-print-directory signoff-reduce_slice
-	$(MAKE) --no-print-directory signoff-reduce_frontend
+	$(MAKE) --no-print-directory signoff-reduce_slice$(GRADE_TAG)
+	$(MAKE) --no-print-directory signoff-reduce_frontend$(GRADE_TAG)
 	$(MAKE) --no-print-directory eco-reduce_slice FLOW_THREADS=$(ECO_THREADS)
 	$(MAKE) --no-print-directory views-reduce_slice_sat FLOW_THREADS=$(ECO_THREADS)
-	$(MAKE) --no-print-directory signoff-reduce_slice_sat
+	$(MAKE) --no-print-directory signoff-reduce_slice_sat$(GRADE_TAG)
 
 # A FAIL is kept in the level's log and judged at the end of the target above.
 signoff-%:

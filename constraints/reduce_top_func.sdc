@@ -32,7 +32,7 @@ set_load 20 [get_ports -filter "direction == output" egress_*]
 # acknowledge that pass two-flop synchronizers. Each crossing is bounded to one
 # functional core_clk period, so a held word has settled before its synchronized
 # request is seen. Hold does not apply between the unrelated clocks.
-set crossing_bound 1000
+set crossing_bound $core_period
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]

@@ -1,5 +1,5 @@
-CHECK_BUILD ?= $(BUILD)/flow
-CHECK_LOGS ?= $(BUILD)/checks
+CHECK_BUILD ?= $(FLOW_BUILD)
+CHECK_LOGS ?= $(BUILD)/checks$(GRADE_TAG)
 
 .PHONY: check-levels check-cases \
   $(foreach level,reduce_slice reduce_frontend reduce_top,check-floorplan-$(level) check-slvt-$(level))
@@ -17,7 +17,7 @@ define CHECK_RULES
 check-floorplan-$(1): $(CHECK_BUILD)/$(1)/placed.def
 	@mkdir -p $(CHECK_LOGS)
 	@CHECK_LEVEL=$(1) CHECK_DEF=$$< CHECK_CONFIG=flow/$(1)/config.mk CHECK_LEFS="$(call CHECK_LEFS_OF,$(1))" \
-	  CHECK_SYNTH=$(BUILD)/flow/$(1)/synth_report.txt \
+	  CHECK_SYNTH=$(FLOW_BUILD)/$(1)/synth_report.txt \
 	  openroad -no_init -exit scripts/check_floorplan.tcl > $(CHECK_LOGS)/floorplan_$(1).log 2>&1; \
 	  status=$$$$?; $(CHECK_LINES) $(CHECK_LOGS)/floorplan_$(1).log; exit $$$$status
 

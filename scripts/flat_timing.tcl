@@ -94,11 +94,16 @@ proc top_reference {clock} {
 
 set ::clock_tree_built 1
 set ::port_references {}
-set file [open constraints/reduce_top_${mode}.sdc]
+# The mode's SDC of the speed grade, by default the 1.0 GHz grade's
+set sdc_path constraints/reduce_top_${mode}.sdc
+if {[info exists env(FLAT_SDC)] && $env(FLAT_SDC) ne ""} {
+  set sdc_path $env(FLAT_SDC)
+}
+set file [open $sdc_path]
 set text [read $file]
 close $file
 if {![regsub -all {\[at_mean_arrival ([a-z_]+)\]} $text {[top_reference \1]} text]} {
-  puts stderr "flat timing: no at_mean_arrival in constraints/reduce_top_${mode}.sdc"
+  puts stderr "flat timing: no at_mean_arrival in $sdc_path"
   exit 1
 }
 set sdc_file [file tempfile sdc_name .sdc]
@@ -107,7 +112,7 @@ close $sdc_file
 set status [catch {read_sdc $sdc_name} message]
 file delete $sdc_name
 if {$status} {
-  puts stderr "flat timing: cannot read constraints/reduce_top_${mode}.sdc: $message"
+  puts stderr "flat timing: cannot read $sdc_path: $message"
   exit 1
 }
 set_propagated_clock [all_clocks]

@@ -7,7 +7,8 @@ include $(project_dir)/flow/common/settings.mk
 include $(project_dir)/flow/common/backend.mk
 
 # CONSTRAINTS
-export SDC_FILE = $(project_dir)/constraints/reduce_frontend_func.sdc
+# GRADE_TAG comes from the make rules of the layout: _fast for the 1.1 GHz grade.
+export SDC_FILE = $(project_dir)/constraints/reduce_frontend$(GRADE_TAG)_func.sdc
 export FUNC_SDC_FILE = $(SDC_FILE)
 
 # MACROS

@@ -5,7 +5,8 @@ include $(SLICE_FLOW)/../common/backend.mk
 export DESIGN_NAME = reduce_slice
 export DESIGN_NICKNAME = reduce_slice
 export VERILOG_FILES = $(sort $(wildcard $(SLICE_FLOW)/../../rtl/*.sv))
-export SDC_FILE = $(SLICE_FLOW)/../../constraints/reduce_slice_func.sdc
+# GRADE_TAG comes from the make rules of the layout: _fast for the 1.1 GHz grade.
+export SDC_FILE = $(SLICE_FLOW)/../../constraints/reduce_slice$(GRADE_TAG)_func.sdc
 export FUNC_SDC_FILE = $(SDC_FILE)
 
 # MACROS

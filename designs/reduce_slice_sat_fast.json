@@ -1,0 +1,102 @@
+{
+  "top": "reduce_slice",
+  "files": [
+    "build/eco/src/rtl/reduce_pkg.sv",
+    "build/eco/src/rtl/reduce_slice.sv",
+    "build/eco/src/rtl/slice_accumulate.sv",
+    "build/eco/src/rtl/slice_dispatch.sv",
+    "build/eco/src/rtl/slice_drain.sv",
+    "build/eco/src/rtl/slice_queue.sv",
+    "build/eco/src/rtl/slice_slab_pool.sv",
+    "build/eco/src/rtl/fp32_add.sv",
+    "build/eco/src/rtl/sram_256x64.sv",
+    "build/eco/src/rtl/regfile_128x64.sv",
+    "build/eco/src/rtl/clock_gate.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 0.909,
+      "target_ns": 0.909
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "reduce_tb",
+    "files": [
+      "build/eco/src/rtl/bf16_round.sv",
+      "build/eco/src/rtl/encoder.sv",
+      "build/eco/src/rtl/encoder_buffer.sv",
+      "build/eco/src/rtl/encoder_descriptors.sv",
+      "build/eco/src/rtl/encoder_egress.sv",
+      "build/eco/src/rtl/encoder_input.sv",
+      "build/eco/src/rtl/encoder_packer.sv",
+      "build/eco/src/rtl/encoder_reader.sv",
+      "build/eco/src/rtl/encoder_registers.sv",
+      "build/eco/src/rtl/encoder_write.sv",
+      "build/eco/src/rtl/frontend_arbiter.sv",
+      "build/eco/src/rtl/frontend_beat_output.sv",
+      "build/eco/src/rtl/frontend_crossbar.sv",
+      "build/eco/src/rtl/frontend_directory.sv",
+      "build/eco/src/rtl/frontend_free_slots.sv",
+      "build/eco/src/rtl/frontend_port.sv",
+      "build/eco/src/rtl/frontend_registers.sv",
+      "build/eco/src/rtl/reduce_frontend.sv",
+      "build/eco/src/rtl/reduce_top.sv",
+      "build/eco/src/rtl/reset_sync.sv",
+      "build/eco/src/rtl/ring_bridge.sv",
+      "build/eco/src/rtl/ring_core_access.sv",
+      "build/eco/src/rtl/sram_256x34.sv",
+      "build/eco/src/rtl/sync_2ff.sv",
+      "build/eco/src/rtl/top_registers.sv",
+      "build/eco/src/model/reduce_model.sv",
+      "build/eco/src/tb/reduce_tb_pkg.sv",
+      "build/eco/src/tb/ring_master.sv",
+      "build/eco/src/tb/reduce_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "instance": "dut.u_slice0",
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=sparse +seed=2",
+      "+test=directory +seed=3",
+      "+test=slab +seed=4",
+      "+test=fp +seed=5",
+      "+test=reset +seed=6",
+      "+test=ring +seed=7",
+      "+test=resets +seed=8 +verilator+rand+reset+2 +verilator+seed+8",
+      "+test=resets +seed=9 +verilator+rand+reset+2 +verilator+seed+9",
+      "+test=random +seed=10",
+      "+test=tables +seed=12",
+      "+test=saturate +seed=11"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "build/eco/src/model/reduce_model.sv",
+  "macros": [
+    "fakeram_256x64",
+    "fakeregfile_128x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/reduce_slice/config.mk",
+    "sdc": [
+      "constraints/reduce_slice_fast_func.sdc"
+    ]
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  },
+  "goal": {
+    "figure": "setup_slack_ns",
+    "claimed": null
+  }
+}
