@@ -116,8 +116,8 @@ Level and draw                52e56bc           6724cf7
 ``reduce_frontend``, control  16 of 20          20 of 20
 ``reduce_top``, all           28 of 30          28 of 30
 ``reduce_top``, control       19 of 20          19 of 20
-``reduce_top_sat``, all       28 of 30          TOP27 of 30
-``reduce_top_sat``, control   19 of 20          TOP19 of 20
+``reduce_top_sat``, all       28 of 30          28 of 30
+``reduce_top_sat``, control   19 of 20          19 of 20
 ============================= ================= =================
 
 The 52e56bc column is release 1.2's release run. The 6724cf7 column is
