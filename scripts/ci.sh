@@ -71,6 +71,17 @@ for level in $levels; do
   fi
 done
 
+# THE 1.1 GHZ GRADE
+# Its files must be what the generator writes from the 1.0 GHz grade's, and
+# each of its configurations must pass the lock and design checks. Its bench,
+# coverage and mutants are those of the 1.0 GHz grade, which run above on the
+# same RTL and bench, and its layout is left to sign-off.
+step fast-grade-files python3 scripts/fast_grade.py --check
+for level in reduce_slice_fast reduce_frontend_fast reduce_top_fast reduce_slice_sat_fast reduce_top_sat_fast; do
+  step "design-$level" signoff_step "$logs/design-$level.signoff" "signoff/$level.toml" \
+    --only lock,design -j 2 --out "build/signoff/ci-design-$level"
+done
+
 # SLICE THROUGH GLOBAL PLACEMENT, THEN EQUIVALENCE
 step flow-slice make --no-print-directory ci-flow FLOW_THREADS="$threads"
 # The floorplan check reads the globally placed slice, the last stage CI builds.
