@@ -15,7 +15,7 @@ synth-reduce_slice_sat: $(SAT_BUILD)/synth.v
 
 $(SAT_BUILD)/synth.v: $(ECO_SRC)/applied $(call GRADE_SDC,reduce_slice) tools/synth.tcl
 	@mkdir -p $(@D)
-	gatesyn tools/synth.tcl reduce_slice $(@D) $(ECO_SRC)/rtl $(call GRADE_SDC,reduce_slice) > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; exit 1)
+	gatesyn tools/synth.tcl reduce_slice $(@D) $(ECO_SRC)/rtl $(call GRADE_SDC,reduce_slice) "$(SYNTH_VTS)" > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; exit 1)
 	@grep -h "FLOW-040" $(@D)/synth.log
 
 $(SAT_BUILD)/eco_edits.tcl: $(SAT_BUILD)/synth.v $(SLICE_RESULTS)/6_final.v scripts/eco_patch.py

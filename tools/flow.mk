@@ -3,6 +3,7 @@
 # functional SDC. The shift SDCs serve both grades.
 GRADE_TAG ?=
 GRADE_SDC = constraints/$(1)$(GRADE_TAG)_func.sdc
+SYNTH_VTS ?= LVT RVT SLVT
 FLOW_BUILD ?= $(BUILD)/flow$(GRADE_TAG)
 FLOW_THREADS ?= 4
 LAYPNR ?= $(shell command -v laypnr)
@@ -23,7 +24,7 @@ synth-%: $(FLOW_BUILD)/%/synth.v
 
 $(FLOW_BUILD)/%/synth.v: $(FLOW_RTL) constraints/%$(GRADE_TAG)_func.sdc tools/synth.tcl
 	@mkdir -p $(@D)
-	gatesyn tools/synth.tcl $* $(@D) rtl constraints/$*$(GRADE_TAG)_func.sdc > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; exit 1)
+	gatesyn tools/synth.tcl $* $(@D) rtl constraints/$*$(GRADE_TAG)_func.sdc "$(SYNTH_VTS)" > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; exit 1)
 	@grep -h "FLOW-040" $(@D)/synth.log
 
 # CONSTRAINTS

@@ -1,4 +1,4 @@
-lassign $argv level out_dir rtl_dir sdc   ;# from the project root
+lassign $argv level out_dir rtl_dir sdc vts   ;# from the project root
 if {$rtl_dir eq ""} {
   set rtl_dir rtl
 }
@@ -20,7 +20,10 @@ set partitions {reduce_slice reduce_frontend}
 
 # LIBRARIES
 # Slow corner only. LVT comes first and sets the units, the macros' views come last.
-foreach vt {LVT RVT SLVT} {
+if {$vts eq ""} {
+  set vts {LVT RVT SLVT}
+}
+foreach vt $vts {
   foreach group {INVBUF SIMPLE AO OA SEQ} {
     read_liberty [glob $lib_dir/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib*]
   }
@@ -30,8 +33,8 @@ foreach macro [dict get $macros $level] {
 }
 
 read_lef $platform/lef/asap7_tech_1x_201209.lef
-foreach vt {L R SL} {
-  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+foreach vt $vts {
+  read_lef $platform/lef/asap7sc7p5t_28_[dict get {LVT L RVT R SLVT SL} $vt]_1x_220121a.lef
 }
 foreach macro [dict get $macros $level] {
   read_lef $platform/lef/$macro.lef
