@@ -19,6 +19,11 @@ $(error GRADE is empty for the 1.0 GHz grade or fast for the 1.1 GHz grade, not 
 endif
 GRADE_TAG := $(if $(GRADE),_$(GRADE))
 
+# The 1.1 GHz grade maps to LVT, with SLVT where paths need it, so that its
+# clock tree and hold buffers lose less to the corners (specification, Timing
+# budgets). The 1.0 GHz grade keeps RVT for most cells.
+SYNTH_VTS := $(if $(GRADE),LVT SLVT,LVT RVT SLVT)
+
 all: test
 
 # UNIT TESTS

@@ -9,7 +9,7 @@ export POST_CTS_TCL = $(FLOW_COMMON)/cts_repair.tcl
 # The tree builder spends skew on timing unless it is bounded. The sign-off
 # clock check allows port registers 5% of the period or 30 ps from the mean
 # arrival.
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 25
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 25 $(GRADE_CTS_ARGS)
 
 # Repair keeps 20 ps of setup in hand for extraction and for the top's own
 # estimate of the port paths.

@@ -14,6 +14,15 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # this one. DFFHQx4, the falling-edge flops and the flops with a set or reset
 # have no scan twin and stay out of repair too.
 override DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4_* DFFL* DFFASR* DHL* DLL*
+
+# The 1.1 GHz grade is mapped to LVT and SLVT alone, and repair, hold
+# buffers and the tree keep to them. Hooks that name an RVT cell still find
+# it, since the RVT libraries stay loaded.
+ifeq ($(GRADE_TAG),_fast)
+override DONT_USE_CELLS += *_ASAP7_75t_R
+GRADE_CTS_ARGS := -buf_list {BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L \
+  BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+endif
 export DONT_USE_CELLS
 
 # STAGE OUTPUTS

@@ -72,7 +72,7 @@ export POST_CTS_TCL = $(level_dir)/cts_post.tcl
 # A leaf cluster of the encoder's input registers spread over 33 um, and its
 # 103 um of wire gave 60.65 ps of slew at the typical corner (limit 60), so
 # clusters are kept to 30 um across.
-export CTS_ARGS = -sink_clustering_enable -sink_clustering_max_diameter 30 -repair_clock_nets -max_skew 25 -apply_ndr none
+export CTS_ARGS = -sink_clustering_enable -sink_clustering_max_diameter 30 -repair_clock_nets -max_skew 25 -apply_ndr none $(GRADE_CTS_ARGS)
 
 # ROUTING
 export MIN_ROUTING_LAYER = M2
