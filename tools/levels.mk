@@ -124,6 +124,17 @@ clock-figures-reduce_top:
 	  test -s $(FIGURES_OUT).rpt || { tail -5 $(FIGURES_OUT).log; echo "no clock figures from $(FIGURES_STAGE)"; exit 1; }; \
 	  cat $(FIGURES_OUT).rpt; exit $$status
 
+# PATH CLASSES
+# The top's worst setup slack at SS for each class of crossing and port, from
+# the final database and SPEF with the partitions' slow views.
+.PHONY: path-classes-reduce_top
+path-classes-reduce_top:
+	test -f $(TOP_RESULTS)/6_final.odb
+	CLASSES_FLOW=$(FLOW_BUILD) CLASSES_SDC=$(call GRADE_SDC,reduce_top) CLASSES_REPORT=$(FLOW_BUILD)/reduce_top/path_classes.rpt \
+	  $(LAYPNR) -threads 4 -exit -no_splash scripts/top_path_classes.tcl > $(FLOW_BUILD)/reduce_top/path_classes.log 2>&1 \
+	  || { tail -5 $(FLOW_BUILD)/reduce_top/path_classes.log; exit 1; }
+	cat $(FLOW_BUILD)/reduce_top/path_classes.rpt
+
 # HOLD BUFFERS
 # The hold buffers of a level's final database, counted by the class of the
 # endpoint that each protects, at FF with the level's SPEF. With
