@@ -414,6 +414,65 @@ with 324 hold buffers at the top. The partitions keep the padding, since hold in
 reads a few ps worse flat than alone, and their hold buffers are within
 their bounds (run record "Power recovery for release 1.2").
 
+The 1.1 GHz grade
+~~~~~~~~~~~~~~~~~
+
+The switch's faster bin clocks the core at 909 ps. The engine is offered in a
+1.1 GHz grade built from the same RTL into the same outlines, pins and pin
+order, with the same ports, clocks, modes and SRAMs, in both revisions. Only
+the functional ``core_clk`` period changes. Uncertainty, derates, the share
+of a partition port, the top's absolute port budgets and the ring clock are
+those of the 1.0 GHz grade, so the grade loses 91 ps on every ``core_clk``
+path and the partitions' side of a port shrinks by 23 ps.
+
+============================================ ========== ==========
+Budget at SS, after 30 ps uncertainty        1.0 GHz    1.1 GHz
+============================================ ========== ==========
+partition side of a port (25%)               220 ps     197 ps
+top's middle of a crossing (50%)             470 ps     425 ps
+scan lockup latch to the next ``scan_in``    470 ps     425 ps
+ingress inputs and ``ready`` (450 ps out)    520 ps     429 ps
+``egress_ready`` and egress outputs          470 ps     379 ps
+(500 ps out)
+ring crossings, asynchronous resets          1,000 ps   909 ps
+============================================ ========== ==========
+
+The longest crossing is a beat from the front end to an east slice, about
+300 um around the keep-out on M6 and M7. On the grade's first LVT layout it
+met setup by 132.9 ps at SS, using about 290 ps of its 425 ps, so the split
+stays at 25/50/25 (run record "The 1.1 GHz grade").
+
+Mapped as the 1.0 GHz grade is (RVT for about 90% of the cells), the grade
+met setup between registers at every level. The ports did not close. The
+slice's beat inputs read +2.6 ps at SS and -0.9 ps at FF, because a port
+path holds little but hold buffers and its window is set by the clock tree
+and by how those buffers scale between corners:
+
+- A port budget counts from the mean clock arrival, with no common path to
+  credit, so 5% OCV on each side takes 10% of the insertion delay (about
+  24 ps at SS on the slice's 239 ps).
+- The ungated port registers' leaves and the gated register groups scale
+  differently between corners. The beat registers were clocked 48 ps before
+  the mean at SS and 17.5 ps after it at FF.
+- RVT hold buffers take 1.9 to 2.0 times their FF delay at SS, LVT ones
+  1.77, so every picosecond of hold at FF costs more setup at SS in RVT.
+
+The grade therefore maps to LVT, with SLVT where synthesis needs it, and
+keeps RVT out of synthesis, repair, hold buffers and the tree, whose buffers
+are LVT. The slice's mean clock arrival at SS fell from 239 to 187 ps and its
+skew from 44 to 31 ps, and its port window opened to +17.9 ps setup and
++5.1 ps hold. No level needed SLVT beyond what synthesis chose, and none
+needed RTL changes. SLVT stays within 25% of the cells at every level, and
+the grade's leakage is counted in its power.
+
+The grade's own checks keep the 1.0 GHz grade's bounds where the period
+does not enter. Hold buffers stay at 1,100 a slice, 2,300 in the front end
+and 575 at the top, since hold budgets and uncertainty are the same at
+either grade. The top's ``scan_en`` slew stays at 256 ps, 80% of the
+cells' 320 ps limit. The spread of clock arrival over the top's own
+registers after the tree is held to 5% of the period, 50 ps at 1.0 GHz and
+45 ps at 1.1 GHz.
+
 Floorplan
 ---------
 
