@@ -77,9 +77,27 @@ done
 # coverage and mutants are those of the 1.0 GHz grade, which run above on the
 # same RTL and bench, and its layout is left to sign-off.
 step fast-grade-files python3 scripts/fast_grade.py --check
-for level in reduce_slice_fast reduce_frontend_fast reduce_top_fast reduce_slice_sat_fast reduce_top_sat_fast; do
-  step "design-$level" signoff_step "$logs/design-$level.signoff" "signoff/$level.toml" \
-    --only lock,design -j 2 --out "build/signoff/ci-design-$level"
+fast_levels="reduce_slice_fast reduce_frontend_fast reduce_top_fast reduce_slice_sat_fast reduce_top_sat_fast"
+for level in $fast_levels; do
+  rm -f "$logs/design-$level.status"
+  (
+    start=$SECONDS
+    signoff_step "$logs/design-$level.signoff" "signoff/$level.toml" --only lock,design -j 1 \
+      --out "build/signoff/ci-design-$level" > "$logs/design-$level.log" 2>&1
+    echo "$? $((SECONDS - start))" > "$logs/design-$level.status"
+  ) &
+done
+wait
+for level in $fast_levels; do
+  read -r status seconds < "$logs/design-$level.status" || status=1
+  if [ "${status:-1}" -eq 0 ]; then
+    passed=$((passed + 1))
+    printf 'PASS  %-32s %5d s\n' "design-$level" "${seconds:-0}"
+  else
+    failed=$((failed + 1))
+    printf 'FAIL  %-32s %5d s  (%s)\n' "design-$level" "${seconds:-0}" "$logs/design-$level.log"
+    tail -n 15 "$logs/design-$level.log" | sed 's/^/      /'
+  fi
 done
 
 # SLICE THROUGH GLOBAL PLACEMENT, THEN EQUIVALENCE
