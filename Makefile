@@ -209,7 +209,8 @@ signoff:
 	$(MAKE) --no-print-directory gds-reduce_top_sat FLOW_THREADS=$(TOP_THREADS)
 	$(MAKE) --no-print-directory signoff-reduce_top_sat$(GRADE_TAG) SIGNOFF_JOBS=14
 	$(MAKE) -k --no-print-directory scan-shift scan-shift-cases x-check x-check-cases flat-timing check-levels \
-	  clock-figures hold-buffers scan-shift-sat x-check-sat flat-timing-sat check-slvt-sat > $(SCRIPTS_LOG).log 2>&1; \
+	  clock-figures hold-buffers scan-shift-sat x-check-sat flat-timing-sat check-slvt-sat $(if $(GRADE),check-pins) \
+	  > $(SCRIPTS_LOG).log 2>&1; \
 	  echo $$? > $(SCRIPTS_LOG).status; grep -E '^(PASS|FAIL) |passed, ' $(SCRIPTS_LOG).log
 	$(MAKE) --no-print-directory views FLOW_THREADS=$(TOP_THREADS)
 	@grep -H '^SIGNOFF' $(foreach level,$(SIGNOFF_LEVELS),$(BUILD)/signoff/$(level).log)

@@ -31,6 +31,19 @@ $(foreach level,reduce_slice reduce_frontend reduce_top,$(eval $(call CHECK_RULE
 
 check-levels: $(foreach level,reduce_slice reduce_frontend reduce_top,check-floorplan-$(level) check-slvt-$(level))
 
+# PINS OF THE 1.1 GHZ GRADE
+# Each level of the grade must have exactly the pins of the 1.0 GHz grade's
+# layout: layer, centre and size.
+.PHONY: check-pins
+check-pins:
+	@mkdir -p $(CHECK_LOGS)
+	@status=0; for level in reduce_slice reduce_frontend reduce_top; do \
+	  python3 scripts/check_pins.py $(CHECK_BUILD)/$$level/final.def flow/$$level/pins_1_0.txt > $(CHECK_LOGS)/pins_$$level.log 2>&1 \
+	    || status=1; \
+	  grep -m 5 '^FAIL' $(CHECK_LOGS)/pins_$$level.log; \
+	  echo "pins of $$level: $$(tail -n 1 $(CHECK_LOGS)/pins_$$level.log)"; \
+	done; exit $$status
+
 # case file, check, level, config, item that must fail. Every case reads the
 # synthesis report of tests/cases; check_utilization.def is the release 1.0
 # front end's outline, rows and macros, whose synthesized cells and macros

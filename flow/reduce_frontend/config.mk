@@ -27,6 +27,9 @@ export MACRO_PLACEMENT_TCL = $(level_dir)/macros.tcl
 export MACRO_ROWS_HALO_X = 1
 export MACRO_ROWS_HALO_Y = 1
 export POST_MACRO_PLACE_TCL = $(level_dir)/pins.tcl
+ifeq ($(GRADE_TAG),_fast)
+export PIN_FREEZE_FILE = $(level_dir)/pins_1_0.txt
+endif
 export IO_PLACER_H = M4 M6
 export IO_PLACER_V = M5
 

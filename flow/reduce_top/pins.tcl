@@ -1,3 +1,9 @@
+# The 1.1 GHz grade takes the 1.0 GHz grade's pins as they are.
+if {[info exists ::env(PIN_FREEZE_FILE)]} {
+  source [file join [file dirname [info script]] .. common pin_freeze.tcl]
+  return
+}
+
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
