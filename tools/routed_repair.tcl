@@ -1,3 +1,10 @@
+# DONT-USE CELLS
+# The stock route step sets no dont-use list, so a grade that bars cells
+# names them in REPAIR_DONT_USE.
+if {[info exists ::env(REPAIR_DONT_USE)]} {
+  set_dont_use $::env(REPAIR_DONT_USE)
+}
+
 # REPAIR ON EXTRACTED WIRES
 # Hold that drifted past the margin kept before routing is repaired here on
 # extracted wires. The 5 ps kept cover the sign-off extraction's difference
