@@ -20,6 +20,8 @@ override DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4_* DFFL* DF
 # it, since the RVT libraries stay loaded.
 ifeq ($(GRADE_TAG),_fast)
 override DONT_USE_CELLS += *_ASAP7_75t_R
+export PRE_FLOORPLAN_TCL = $(FLOW_COMMON)/floorplan_dont_use.tcl
+export REPAIR_DONT_USE = $(DONT_USE_CELLS)
 GRADE_CTS_ARGS := -buf_list {BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L \
   BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 endif

@@ -126,6 +126,9 @@ estimate_parasitics -placement
 # The estimate here sees short wires, so the new nets are held to 80 ps of
 # slew. The base nets are held, so only new cells are sized or buffered.
 set_max_transition 80 [current_design]
+if {[info exists ::env(REPAIR_DONT_USE)]} {
+  set_dont_use $::env(REPAIR_DONT_USE)
+}
 repair_design
 repair_timing -setup -setup_margin 20 -skip_pin_swap
 foreach object $held {
