@@ -14,6 +14,21 @@ reduce_frontend,setup_slack_ns,0.017561
 reduce_frontend,synth_cells,21739
 reduce_frontend,timed_endpoints,29708
 reduce_frontend,wire_length_um,158262
+reduce_frontend_fast,bench_dense_elements_per_cycle,15.59
+reduce_frontend_fast,bench_steady_end_ns,2851
+reduce_frontend_fast,bench_steady_start_ns,699
+reduce_frontend_fast,cell_area_um2,4378.58
+reduce_frontend_fast,core_area_um2,8273.95
+reduce_frontend_fast,die_area_um2,8606.78
+reduce_frontend_fast,excepted_endpoints,0
+reduce_frontend_fast,exceptions,4
+reduce_frontend_fast,hold_slack_ns,0.008244
+reduce_frontend_fast,period_ns,0.909
+reduce_frontend_fast,power_mw,13.8774
+reduce_frontend_fast,setup_slack_ns,0.030567
+reduce_frontend_fast,synth_cells,21794
+reduce_frontend_fast,timed_endpoints,29708
+reduce_frontend_fast,wire_length_um,154599
 reduce_slice,bench_dense_elements_per_cycle,15.59
 reduce_slice,bench_steady_end_ns,3123
 reduce_slice,bench_steady_start_ns,759
@@ -29,6 +44,21 @@ reduce_slice,setup_slack_ns,0.020408
 reduce_slice,synth_cells,18305
 reduce_slice,timed_endpoints,20384
 reduce_slice,wire_length_um,155317
+reduce_slice_fast,bench_dense_elements_per_cycle,15.59
+reduce_slice_fast,bench_steady_end_ns,2851
+reduce_slice_fast,bench_steady_start_ns,699
+reduce_slice_fast,cell_area_um2,3284.2
+reduce_slice_fast,core_area_um2,10981.1
+reduce_slice_fast,die_area_um2,11217.6
+reduce_slice_fast,excepted_endpoints,0
+reduce_slice_fast,exceptions,4
+reduce_slice_fast,hold_slack_ns,0.005009
+reduce_slice_fast,period_ns,0.909
+reduce_slice_fast,power_mw,41.0767
+reduce_slice_fast,setup_slack_ns,0.020732
+reduce_slice_fast,synth_cells,17787
+reduce_slice_fast,timed_endpoints,20384
+reduce_slice_fast,wire_length_um,152927
 reduce_slice_sat,bench_dense_elements_per_cycle,15.59
 reduce_slice_sat,bench_steady_end_ns,3123
 reduce_slice_sat,bench_steady_start_ns,759
@@ -45,6 +75,22 @@ reduce_slice_sat,setup_slack_ns,0.018824
 reduce_slice_sat,synth_cells,18408
 reduce_slice_sat,timed_endpoints,20384
 reduce_slice_sat,wire_length_um,156743
+reduce_slice_sat_fast,bench_dense_elements_per_cycle,15.59
+reduce_slice_sat_fast,bench_steady_end_ns,2851
+reduce_slice_sat_fast,bench_steady_start_ns,699
+reduce_slice_sat_fast,cell_area_um2,3298.29
+reduce_slice_sat_fast,core_area_um2,10981.1
+reduce_slice_sat_fast,die_area_um2,11217.6
+reduce_slice_sat_fast,eco_cells,156
+reduce_slice_sat_fast,excepted_endpoints,0
+reduce_slice_sat_fast,exceptions,4
+reduce_slice_sat_fast,hold_slack_ns,0.00468
+reduce_slice_sat_fast,period_ns,0.909
+reduce_slice_sat_fast,power_mw,41.0887
+reduce_slice_sat_fast,setup_slack_ns,0.020613
+reduce_slice_sat_fast,synth_cells,17836
+reduce_slice_sat_fast,timed_endpoints,20384
+reduce_slice_sat_fast,wire_length_um,153989
 reduce_top,bench_dense_elements_per_cycle,15.59
 reduce_top,bench_steady_end_ns,3123
 reduce_top,bench_steady_start_ns,759
@@ -61,6 +107,22 @@ reduce_top,setup_slack_ns,0.022129
 reduce_top,synth_cells,13454
 reduce_top,timed_endpoints,29863
 reduce_top,wire_length_um,367669
+reduce_top_fast,bench_dense_elements_per_cycle,15.59
+reduce_top_fast,bench_steady_end_ns,2851
+reduce_top_fast,bench_steady_start_ns,699
+reduce_top_fast,cell_area_um2,3801.43
+reduce_top_fast,core_area_um2,75161.1
+reduce_top_fast,die_area_um2,77696.8
+reduce_top_fast,excepted_endpoints,372
+reduce_top_fast,exceptions,16
+reduce_top_fast,hold_slack_ns,0.010876
+reduce_top_fast,max_delays_ns,1.909
+reduce_top_fast,period_ns,0.909
+reduce_top_fast,power_mw,194.461
+reduce_top_fast,setup_slack_ns,0.016688
+reduce_top_fast,synth_cells,13524
+reduce_top_fast,timed_endpoints,29817
+reduce_top_fast,wire_length_um,384760
 reduce_top_sat,bench_dense_elements_per_cycle,15.59
 reduce_top_sat,bench_steady_end_ns,3123
 reduce_top_sat,bench_steady_start_ns,759
@@ -77,3 +139,19 @@ reduce_top_sat,setup_slack_ns,0.022137
 reduce_top_sat,synth_cells,13454
 reduce_top_sat,timed_endpoints,29863
 reduce_top_sat,wire_length_um,367669
+reduce_top_sat_fast,bench_dense_elements_per_cycle,15.59
+reduce_top_sat_fast,bench_steady_end_ns,2851
+reduce_top_sat_fast,bench_steady_start_ns,699
+reduce_top_sat_fast,cell_area_um2,3801.43
+reduce_top_sat_fast,core_area_um2,75161.1
+reduce_top_sat_fast,die_area_um2,77696.8
+reduce_top_sat_fast,excepted_endpoints,372
+reduce_top_sat_fast,exceptions,16
+reduce_top_sat_fast,hold_slack_ns,0.010876
+reduce_top_sat_fast,max_delays_ns,1.909
+reduce_top_sat_fast,period_ns,0.909
+reduce_top_sat_fast,power_mw,194.509
+reduce_top_sat_fast,setup_slack_ns,0.016664
+reduce_top_sat_fast,synth_cells,13524
+reduce_top_sat_fast,timed_endpoints,29817
+reduce_top_sat_fast,wire_length_um,384760
