@@ -114,6 +114,14 @@ release 1.2.1, first try     e573147 sign-off        +20.4   0      +4.2   2    
 slice mutants, slot 19       e450d14 sign-off        -       -      -      -         -     -                 release 1.2.1, 27 of 30
 CI on a clean clone          6724cf7 CI              -       -      -      -         -     -                 15 passed, 0 failed
 release 1.2.1, every level   6724cf7 sign-off        +17.6   0      +4.2   2         0     -                 release 1.2.1, 5 PASS
+1.1 GHz slice, 1.0 settings  d4669ac sign-off        +2.6    0      -0.9   2         0     22,620, 3,368     1.1 GHz grade, FAIL
+1.1 GHz front end, same      d4669ac sign-off        +11.2   0      +3.3   0         0     27,604, 4,477     1.1 GHz grade, FAIL
+1.1 GHz top, same            d4669ac sign-off        +21.7   0      +9.7   2         0     25,673, 3,973     1.1 GHz grade, FAIL
+1.1 GHz, LVT, partitions     89a3db5 sign-off        +17.9   0      +5.1   1         0     21,541, 3,321     1.1 GHz grade
+1.1 GHz, LVT, every level    89a3db5 sign-off        +17.9   0      +5.1   14        0     -                 1.1 GHz grade, 3 PASS
+1.1 GHz, LVT, pins frozen    b45c2ed GDS             +10.9   0      +12.0  12        0     26,135, 3,985     1.1 GHz grade
+1.1 GHz, no RVT, every level 2340ca0 sign-off        +16.7   0      +4.7   11        0     -                 1.1 GHz grade, 2 PASS
+CI on a clean clone          2340ca0 CI              -       -      -      -         -     -                 21 passed, 0 failed
 ============================ ======= =============== ======= ====== ====== ========= ===== ================= ===================
 
 The trial placement rows name the commit whose flow scripts produced them.
@@ -164,3 +172,12 @@ two new runs were joined into one (6724cf7). Its slice row gives the slice's
 figures, which equal release 1.2's. The e450d14 row is ``signoff run --only
 bench,coverage,mutants`` of the slice and the saturating slice on release
 1.2's layouts, after the slot 19 scenario was added: 27 of 30 in both.
+
+The 1.1 GHz grade's rows give the worst level's slack. The first three ran
+each level's sign-off on its own; the slice missed hold at three beat
+inputs, the front end had 17 pins over the slew limit, and the top failed
+one gate-level run on the testbench fault of its run record. The 89a3db5
+partitions row is ``--only slack,electrical,clocks`` of the slice (the front
+end gave +30.0 and +6.1 ps). The b45c2ed row is the top's flow report, with
+no sign-off, since 2340ca0 followed within the hour. Its overflow column is
+the top's.
