@@ -20,6 +20,48 @@ has only typical views of the SRAMs, which are timed with a 10% derate, so
 every figure that rests on them (timing through an SRAM, power and IR drop)
 is an estimate.
 
+Speed grades
+------------
+
+The engine comes in a 1.0 GHz and a 1.1 GHz grade, each in the base and the
+saturating revision. The grades share the RTL, the outline, every pin with
+its layer, position and order, the ports, clocks, modes, SRAMs, bumps,
+keep-out and the top's port budgets, so the chip floorplan takes either.
+Chip integration picks a grade by the folder of views it takes:
+
+========= =========================== ===========================
+Grade     Base revision               Saturating revision
+========= =========================== ===========================
+1.0 GHz   ``build/handoff/base``      ``build/handoff/sat``
+1.1 GHz   ``build/handoff_fast/base`` ``build/handoff_fast/sat``
+========= =========================== ===========================
+
+``make views`` writes the 1.0 GHz grade's folders and ``make views
+GRADE=fast`` the 1.1 GHz grade's. The cells keep their names in every
+folder. The grades differ in these respects:
+
+- The functional SDC runs ``core_clk`` at 909 ps in place of 1,000 ps, and
+  the ring crossings and reset pins are bounded to that period. The shift
+  SDC is the same file.
+- The 1.1 GHz grade is mapped to LVT with some SLVT and no RVT, where the
+  1.0 GHz grade is mostly RVT. Its netlists, SPEF, GDS and Liberty models
+  are its own, and its leakage is higher.
+- Insertion delays are shorter. At SS the mean arrival at the registers
+  behind a partition's clock pin is 191 ps in the slice and 182 ps in the
+  front end (240 and 254 ps in the 1.0 GHz grade).
+- The engine draws 194.5 mW on the dense workload at 909 ps, against
+  190.9 mW at 1.0 GHz, well inside the 278 mW budget. Its static IR drop
+  at the top is 1.41% (1.39% at 1.0 GHz).
+- Setup at SS is +20.7 ps in the slice, +30.6 ps in the front end and
+  +16.7 ps at the top, and flat timing across the levels reads +11.5 ps.
+  Hold at FF is +5.0, +8.2 and +10.9 ps, and +8.9 ps flat, as thin as in
+  the 1.0 GHz grade (Weak points). Figures are from the sign-off run of
+  2340ca0 (run record "The 1.1 GHz grade").
+- The 1.1 GHz grade has no release run yet (README, Status).
+
+``make check-pins GRADE=fast`` holds every pin of the 1.1 GHz grade's
+slice, front end and top to the 1.0 GHz grade's layout.
+
 Pins
 ----
 

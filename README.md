@@ -4,9 +4,10 @@ Pademelon-RED is the gradient reduction engine of a training-fabric switch.
 It sums blocks of 128 BF16 elements, sent dense or as sparse index and value
 lists by up to sixteen contributors on four ingress ports, in FP32, and returns
 each finished block rounded to BF16 on one egress port in the smaller of the
-two encodings. It is built in ASAP7 for 1.0 GHz at the slow corner as four
-copies of a hardened slice, a hardened front end and a top level, with
-28 SRAMs in all. It ships in two revisions: the base revision lets a sum
+two encodings. It is built in ASAP7 at the slow corner in two speed grades, 1.0 GHz and
+1.1 GHz, each as four copies of a hardened slice, a hardened front end and a
+top level, with 28 SRAMs in all. The grades share the RTL, the outlines, the
+pins and their order, so either drops into the same chip floorplan. It ships in two revisions: the base revision lets a sum
 overflow to infinity, and the saturating revision clamps every sum beyond the
 largest finite BF16 value to that value with its sign, made as an ECO on the
 routed slice.
@@ -23,6 +24,47 @@ The M8 and M9 supply straps are left out. `doc/images` also holds pictures of
 the routed slice and front end.
 
 ## Status
+
+Release 1.3 adds the 1.1 GHz grade, and is not released yet. One `make
+signoff GRADE=fast SIGNOFF_FLAGS=--record` of commit 2340ca0 built both
+revisions of every level at 909 ps and recorded their figures (run record
+"The 1.1 GHz grade"). The slice and the front end gave SIGNOFF PASS. The
+top, the saturating slice and the saturating top failed only checks that
+run the locked testbench's `+test=resets +seed=9`, which trips on a fault of
+the testbench's core reset flush: a later contribution of a block can become
+the first beat after the reset and open the block for more contributions
+than are sent. The RTL and the model agree on that block, and a copy of the
+testbench with the flush mended passes every run. Those checks stand in
+`signoff/pending`. The grade met timing without an RTL change, with LVT as
+its base Vt, every pin taken from the 1.0 GHz grade's layout, and the
+saturation ECO on its routed slice (156 cells). No release run of either
+grade has been made at these commits. The 1.0 GHz grade's slice, front end
+and top rebuilt from them are byte-identical to release 1.2.1's. Also open
+in `signoff/pending`: the global route overflow left before detailed
+routing, and the top's global route estimate, which is still too far from
+the routed top to repair on.
+
+| Target, 1.1 GHz grade | Bound | Base revision | Saturating revision |
+|---|---|---|---|
+| `core_clk` period | 909 ps | setup at SS: slice +20.7, front end +30.6, top +16.7 ps | slice +20.6 ps, top +16.7 ps |
+| Hold, FF | met | slice +5.0, front end +8.2, top +10.9 ps; flat +8.9 ps | slice +4.7 ps |
+| Flat timing, SS | met | +11.5 ps across the hierarchy | +11.5 ps |
+| Engine power on the dense workload (`power_mw`, locked) | at most 278.0 mW | 194.5 mW | 194.5 mW |
+| SLVT share | at most 25% | slice 4.0%, front end 0.7%, top 1.5% (placed) | slice 2.7% (final) |
+| Hold buffers: slice, front end, top | at most 1,100, 2,300, 575 | 900, 1,139, 521 | the same at the top |
+| Top clock spread after the tree, SS | under 45 ps | 21.2 ps | the same |
+| Top `scan_en` slew at SS | at most 256 ps | 214.2 ps | the same |
+| Pins against the 1.0 GHz grade | all equal | 356, 882 and 492 pins equal | the same |
+| Die areas | held | 11,218, 8,607, 77,697 um2 | the same |
+| Dense throughput | at least 15.0 elements a cycle | 15.59 | 15.59 |
+| Saturation ECO | at most 300 added or moved | - | 156 added, 0 moved |
+| Mutants caught, all and control | as at 1.0 GHz | slice 27 and 19 of 20, front end 30 and 20, top 28 and 19 | open (testbench fault) |
+| Global route overflow before detailed routing | none | slice 1 track, front end 0, top 11 (none over a physical track) | - |
+
+Figures are from that run of 2340ca0: the sign-off command's at each level
+and the project's own checks (`make hold-buffers`, `make clock-figures`,
+flat timing, SLVT, pin and scan checks). CI on a clean clone of the same
+commit ran green (21 passed, 0 failed, 21 minutes).
 
 Release 1.2.1 is release 1.2 with a better testbench. One `make signoff
 SIGNOFF_FLAGS=--release` from a clean checkout of commit 6724cf7 rebuilt both
@@ -90,6 +132,17 @@ slice 2, none over a physical track.
 
 Weak points, each in its record:
 
+- The locked testbench's core reset flush can send a later contribution
+  of a block as the first beat after a reset, which opens the block for
+  more contributions than are sent. Whether a seed hits it depends on the
+  simulator's process order, so it shows at some periods and netlists and
+  not others (run resets seed 9 at 909 ps; seeds 7 and 37 of 120 at 1.0 ns
+  outside the run list). It keeps three levels of the 1.1 GHz grade from
+  SIGNOFF PASS (run record "The 1.1 GHz grade").
+- The top's global route estimate reads 70 to 150 ps below the routed top,
+  because the router detours nets round the keep-out's corners that the
+  detailed router fits there, so the top is repaired only after routing
+  (run record "The 1.1 GHz grade").
 - Four of the slice's drawn mutants and three of the top's survive the
   testbench, inside the bars. None changes the engine's ports: two are
   proved to change no output of the dispatch stage, and the others are
@@ -130,7 +183,12 @@ The test command, which CI runs, is:
 It runs the unit tests, the testbench, coverage and mutants at every level
 through the sign-off command, the saturating slice's testbench, the slice
 through global placement with an equivalence proof, the floorplan check and
-early sign-off of every level. Other targets:
+early sign-off of every level. For the 1.1 GHz grade it checks that the
+grade's SDCs, designs and configurations are what `scripts/fast_grade.py`
+writes, and runs the lock and design checks of its five configurations. The
+grade's testbench, coverage and mutants are those of the 1.0 GHz grade on
+the same RTL, so CI does not run them again, and its layout is left to
+sign-off to keep CI near 20 minutes. Other targets:
 
 | Target | Result |
 |---|---|
@@ -143,6 +201,9 @@ early sign-off of every level. Other targets:
 | `make eco-reduce_slice` | the saturation ECO on the routed slice (`eco/` holds the RTL and test patches) |
 | `make signoff` | both revisions of every level from RTL to GDS, the sign-off command at each, the project's own checks and the hand-off views |
 | `make signoff SIGNOFF_FLAGS=--release` | the same, with the sign-off command's release bars |
+| `make signoff GRADE=fast` | the same for the 1.1 GHz grade, under `build/flow_fast/`, with views in `build/handoff_fast/` |
+| `make check-pins GRADE=fast` | every pin of the 1.1 GHz grade against the 1.0 GHz grade's layout |
+| `make path-classes-reduce_top` | the top's worst setup slack at SS by crossing and port class |
 | `make views` | the top's hand-off views of each revision in `build/handoff/base` and `build/handoff/sat` |
 | `make clock-figures` | the top's hold buffers, clock spread and `scan_en` slew against their targets |
 | `make hold-buffers` | each level's hold buffers by the class of endpoint they protect, against the release bounds |
