@@ -461,9 +461,10 @@ The grade therefore maps to LVT, with SLVT where synthesis needs it, and
 keeps RVT out of synthesis, repair, hold buffers and the tree, whose buffers
 are LVT. The slice's mean clock arrival at SS fell from 239 to 187 ps and its
 skew from 44 to 31 ps, and its port window opened to +17.9 ps setup and
-+5.1 ps hold. No level needed SLVT beyond what synthesis chose, and none
-needed RTL changes. SLVT stays within 25% of the cells at every level, and
-the grade's leakage is counted in its power.
++5.1 ps hold. No level needed an RTL change, and SLVT stayed between 0.7%
+and 4.0% of the cells (run record "The 1.1 GHz grade"). SLVT is held within
+25% of the cells at every level, and the grade's leakage is counted in its
+power.
 
 The grade's own checks keep the 1.0 GHz grade's bounds where the period
 does not enter. Hold buffers stay at 1,100 a slice, 2,300 in the front end
