@@ -254,16 +254,16 @@ signoff-%:
 
 # The README's picture of the routed top, and pictures of the routed
 # partitions for the documents
-readme-picture: $(BUILD)/flow/reduce_top/final.png $(BUILD)/flow/reduce_slice/routed.png $(BUILD)/flow/reduce_frontend/routed.png
-	convert $(BUILD)/flow/reduce_top/final.png -resize 760x -colors 64 doc/images/reduce_top_routed.png
-	convert $(BUILD)/flow/reduce_slice/routed.png -resize 600x -colors 64 doc/images/reduce_slice_routed.png
-	convert $(BUILD)/flow/reduce_frontend/routed.png -resize 300x -colors 64 doc/images/reduce_frontend_routed.png
+readme-picture: $(FLOW_BUILD)/reduce_top/final.png $(FLOW_BUILD)/reduce_slice/routed.png $(FLOW_BUILD)/reduce_frontend/routed.png
+	convert $(FLOW_BUILD)/reduce_top/final.png -resize 760x -colors 64 doc/images/reduce_top$(GRADE_TAG)_routed.png
+	convert $(FLOW_BUILD)/reduce_slice/routed.png -resize 600x -colors 64 doc/images/reduce_slice$(GRADE_TAG)_routed.png
+	convert $(FLOW_BUILD)/reduce_frontend/routed.png -resize 300x -colors 64 doc/images/reduce_frontend$(GRADE_TAG)_routed.png
 
-$(BUILD)/flow/reduce_top/final.png: $(BUILD)/flow/reduce_top/final.def
+$(FLOW_BUILD)/reduce_top/final.png: $(FLOW_BUILD)/reduce_top/final.def
 	QT_QPA_PLATFORM=offscreen PICTURE_VIEWS="$(TOP_VIEWS)" PICTURE_DEF=$< PICTURE_PNG=$@ \
 	  openroad -exit -no_splash -no_init flow/reduce_top/picture.tcl > $(@D)/final_picture.log 2>&1
 
-$(BUILD)/flow/%/routed.png: $(BUILD)/flow/%/final.def
+$(FLOW_BUILD)/%/routed.png: $(FLOW_BUILD)/%/final.def
 	QT_QPA_PLATFORM=offscreen PICTURE_WIRES=1 PICTURE_DEF=$< PICTURE_PNG=$@ \
 	  openroad -exit -no_splash -no_init flow/common/save_picture.tcl > $(@D)/routed_picture.log 2>&1
 

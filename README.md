@@ -21,7 +21,9 @@ the west column behind the port strip, the four slices around the keep-out at
 the crossing of their channels, the crossbar and drain buses over the slices
 on M6 and M7, and the encoder with its two buffer SRAMs in the east region.
 The M8 and M9 supply straps are left out. `doc/images` also holds pictures of
-the routed slice and front end.
+the routed slice and front end, and of the 1.1 GHz grade's routed levels
+(`*_fast_routed.png`, `make readme-picture GRADE=fast` on the layouts of the
+2340ca0 sign-off run).
 
 ## Status
 
