@@ -122,6 +122,7 @@ release 1.2.1, every level   6724cf7 sign-off        +17.6   0      +4.2   2    
 1.1 GHz, LVT, pins frozen    b45c2ed GDS             +10.9   0      +12.0  12        0     26,135, 3,985     1.1 GHz grade
 1.1 GHz, no RVT, every level 2340ca0 sign-off        +16.7   0      +4.7   11        0     -                 1.1 GHz grade, 2 PASS
 CI on a clean clone          2340ca0 CI              -       -      -      -         -     -                 21 passed, 0 failed
+CI on a clean clone          667acc6 CI              -       -      -      -         -     -                 21 passed, 0 failed
 ============================ ======= =============== ======= ====== ====== ========= ===== ================= ===================
 
 The trial placement rows name the commit whose flow scripts produced them.

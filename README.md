@@ -66,7 +66,9 @@ the routed top to repair on.
 Figures are from that run of 2340ca0: the sign-off command's at each level
 and the project's own checks (`make hold-buffers`, `make clock-figures`,
 flat timing, SLVT, pin and scan checks). CI on a clean clone of the same
-commit ran green (21 passed, 0 failed, 21 minutes).
+commit ran green (21 passed, 0 failed, 21 minutes, next to the sign-off
+run), and so did CI on a clean clone of 667acc6, which adds the records (18
+minutes).
 
 Release 1.2.1 is release 1.2 with a better testbench. One `make signoff
 SIGNOFF_FLAGS=--release` from a clean checkout of commit 6724cf7 rebuilt both
