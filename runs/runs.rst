@@ -123,6 +123,9 @@ release 1.2.1, every level   6724cf7 sign-off        +17.6   0      +4.2   2    
 1.1 GHz, no RVT, every level 2340ca0 sign-off        +16.7   0      +4.7   11        0     -                 1.1 GHz grade, 2 PASS
 CI on a clean clone          2340ca0 CI              -       -      -      -         -     -                 21 passed, 0 failed
 CI on a clean clone          667acc6 CI              -       -      -      -         -     -                 21 passed, 0 failed
+1.0 GHz layouts rebuilt      89a3db5 GDS             -       -      -      -         0     -                 identical to 1.2.1
+reset run, seeds 1 to 120    2340ca0 simulation      -       -      -      -         -     -                 1.1 GHz grade, 2 fail
+top GRT estimate, 3 trials   6724cf7 global route    -       -      -      -         -     -                 1.1 GHz grade, none fit
 ============================ ======= =============== ======= ====== ====== ========= ===== ================= ===================
 
 The trial placement rows name the commit whose flow scripts produced them.
@@ -182,3 +185,10 @@ partitions row is ``--only slack,electrical,clocks`` of the slice (the front
 end gave +30.0 and +6.1 ps). The b45c2ed row is the top's flow report, with
 no sign-off, since 2340ca0 followed within the hour. Its overflow column is
 the top's.
+
+The rebuild row is the 1.0 GHz grade's slice, front end and top laid out
+from 89a3db5, whose final DEFs equal release 1.2.1's byte for byte. The
+reset row is ``+test=resets`` on seeds 1 to 120 of the base RTL and bench at
+1.0 ns, where seeds 7 and 37 fail on the testbench fault. The global route
+row is the three estimate trials on release 1.2.1's top (no M2 to M5
+reserve, fewer rip-up rounds) and on the grade's top (placement estimate).
