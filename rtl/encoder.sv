@@ -41,7 +41,6 @@ module encoder
   logic        read_bank;
   logic [7:0]  read_address;
   logic [63:0] read_data;
-  logic [4:0]  read_block;
   logic        write_valid;
   logic        write_bank;
   logic [7:0]  write_address;
@@ -52,6 +51,7 @@ module encoder
   logic [7:0]  push_count;
   logic [4:0]  written_blocks;
   logic [3:0]  descriptor_index;
+  logic [4:0]  ended_blocks;
   logic [13:0] descriptor_tag;
   logic [7:0]  descriptor_count;
   logic        descriptor_dense;
@@ -104,7 +104,7 @@ module encoder
     .head_last     (head_last),
     .block_tag     (block_tag),
     .pop           (pop),
-    .read_block    (read_block),
+    .ended_blocks  (ended_blocks),
     .read_valid    (read_valid),
     .read_bank     (read_bank),
     .write_valid   (write_valid),
@@ -147,7 +147,6 @@ module encoder
     .core_rst_n     (core_rst_n),
     .scan_en        (scan_en),
     .written_blocks (written_blocks),
-    .read_block     (read_block),
     .read_valid     (read_valid),
     .read_bank      (read_bank),
     .read_address   (read_address),
@@ -167,6 +166,7 @@ module encoder
     .row_nonzero      (row_nonzero),
     .row_pop          (row_pop),
     .descriptor_index (descriptor_index),
+    .ended_blocks     (ended_blocks),
     .block_tag        (descriptor_tag),
     .block_count      (descriptor_count),
     .block_dense      (descriptor_dense),

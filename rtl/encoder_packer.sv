@@ -12,6 +12,7 @@ module encoder_packer (
 
   // BLOCK DESCRIPTOR
   output logic [3:0]  descriptor_index,
+  output logic [4:0]  ended_blocks,     // blocks whose last beat has moved, modulo 32
   input  logic [13:0] block_tag,
   input  logic [7:0]  block_count,
   input  logic        block_dense,
@@ -30,7 +31,7 @@ module encoder_packer (
   // A row of four entries can be taken while two beats' worth wait
   localparam int QUEUE = 6;
 
-  logic [3:0]  output_block;
+  logic [4:0]  output_block;
   logic [5:0]  block_row;       // rows taken from the current block, 32 once all are in
   logic [7:0]  sent;            // entries sent of the current block
   logic [7:0]  remaining;
@@ -115,11 +116,12 @@ module encoder_packer (
   assign row_pop = dense_move || append;
   assign block_end = block_dense ? dense_move && block_row == 6'd31
                                  : block_row[5] && !first_pending && remaining == 8'd0;
-  assign descriptor_index = block_end ? output_block + 4'd1 : output_block;
+  assign descriptor_index = block_end ? output_block[3:0] + 4'd1 : output_block[3:0];
+  assign ended_blocks = output_block;
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
-      output_block <= 4'd0;
+      output_block <= 5'd0;
       block_row <= 6'd0;
       sent <= 8'd0;
       first_pending <= 1'b1;
@@ -127,7 +129,7 @@ module encoder_packer (
     end else begin
       queued <= kept + (append ? row_entries : 3'd0);
       if (block_end) begin
-        output_block <= output_block + 4'd1;
+        output_block <= output_block + 5'd1;
         block_row <= 6'd0;
         sent <= 8'd0;
         first_pending <= 1'b1;

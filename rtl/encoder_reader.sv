@@ -4,7 +4,6 @@ module encoder_reader (
   input  logic        core_rst_n,
   input  logic        scan_en,
   input  logic [4:0]  written_blocks,
-  output logic [4:0]  read_block,       // blocks whose 32 reads are issued
 
   // BUFFER READ
   output logic        read_valid,
@@ -23,6 +22,7 @@ module encoder_reader (
   localparam int ROWS = 4;
   localparam int POINTER_BITS = $clog2(ROWS);
 
+  logic [4:0]            read_block;    // blocks whose 32 reads are issued
   logic                  issue;
   logic [4:0]            issue_row;
   logic [POINTER_BITS:0] outstanding;   // rows issued and not yet popped

@@ -14,7 +14,7 @@ module encoder_write
   output logic [SLICES-1:0]             pop,
 
   // BUFFER
-  input  logic [4:0]                    read_block,    // blocks whose reads are all issued
+  input  logic [4:0]                    ended_blocks,  // blocks whose last beat has left the packer
   input  logic                          read_valid,    // the reader has the bank this cycle
   input  logic                          read_bank,
   output logic                          write_valid,
@@ -81,8 +81,10 @@ module encoder_write
 
   // ARBITRATION
   // A grant lasts for the 32 beats of one block, so a block is written to the
-  // buffer whole. A new block is granted only while a buffer slot is free.
-  assign slots_used = write_block - read_block;
+  // buffer whole. A new block is granted only while a buffer slot is free. A slot
+  // stays taken until the packer has ended its block, because the packer reads the
+  // block's descriptor until then, and the next block in the slot overwrites it.
+  assign slots_used = write_block - ended_blocks;
   assign first_choice = pick(head_valid, grant);
   assign next_choice = pick(head_valid & ~(SLICES'(1) << grant), grant);
   assign take = grant_valid && head_valid[grant] && advance;
