@@ -30,7 +30,7 @@ all: test
 UNIT_TESTS := fp32_add bf16_round
 MEMORY_TESTS := sram regfile
 BROKEN_COPIES := sram_256x64 sram_256x34 regfile_128x64 sram_cell regfile_cell \
-  dispatch_slab dispatch_room dispatch_reset dispatch_serve
+  dispatch_slab dispatch_room dispatch_reset dispatch_serve dispatch_reserve
 
 unit: $(addprefix $(BUILD)/unit/,$(addsuffix .pass,$(UNIT_TESTS) $(MEMORY_TESTS) slice_dispatch)) unit-broken
 
@@ -110,7 +110,8 @@ $(BUILD)/unit/broken/regfile_cell.caught: tests/unit/regfile_tb.sv $(REGFILE_SOU
 	$(call broken_copy,regfile,tb/cells/ICGx2_ASAP7_75t_L.v,s/(!CLK)/(1)/,pulse of)
 
 # Each dispatch copy breaks one generate copy or one select, as the slice's surviving
-# mutants do. The edits are kept in variables because they hold commas and quotes.
+# mutants do, or takes the last free slab while the drain does not hold the reserve.
+# The edits are kept in variables because they hold commas and quotes.
 DISPATCH_SLAB_EDIT := s/assign current_slab = slot_slab\[held_slot\];/assign current_slab = held_slot == 12 ? \
   {slot_slab[12][2], !slot_slab[12][1], slot_slab[12][0]} : slot_slab[held_slot];/
 DISPATCH_ROOM_EDIT := s/room <= current_room - (append ? COUNT_BITS.(entries) : .0);/room <= (current_room - \
@@ -118,6 +119,7 @@ DISPATCH_ROOM_EDIT := s/room <= current_room - (append ? COUNT_BITS.(entries) : 
 DISPATCH_RESET_EDIT := s/(!rst_n || (held_valid \&\& held_here) || take_here)/((slot != 8 \&\& !rst_n) || \
   (held_valid \&\& held_here) || take_here)/
 DISPATCH_SERVE_EDIT := s/assign serve_ready = state == BEAT .* finish_request;/assign serve_ready = finish_request;/
+DISPATCH_RESERVE_EDIT := s/(any_free \&\& drain_converted)/(any_free \&\& !drain_converted)/
 
 $(BUILD)/unit/broken/dispatch_slab.caught: $(DISPATCH_SOURCES)
 	$(call broken_copy,slice_dispatch,rtl/slice_dispatch.sv,$(DISPATCH_SLAB_EDIT),FAIL op for slot 12)
@@ -130,6 +132,9 @@ $(BUILD)/unit/broken/dispatch_reset.caught: $(DISPATCH_SOURCES)
 
 $(BUILD)/unit/broken/dispatch_serve.caught: $(DISPATCH_SOURCES)
 	$(call broken_copy,slice_dispatch,rtl/slice_dispatch.sv,$(DISPATCH_SERVE_EDIT),between the entries of one beat)
+
+$(BUILD)/unit/broken/dispatch_reserve.caught: $(DISPATCH_SOURCES)
+	$(call broken_copy,slice_dispatch,rtl/slice_dispatch.sv,$(DISPATCH_RESERVE_EDIT),one free and the reserve in the drain)
 
 # DISPATCH PROOFS
 # Two of the slice's surviving dispatch mutants change no output, so they are proved equal to

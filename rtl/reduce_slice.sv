@@ -146,6 +146,7 @@ module reduce_slice
   logic                   finish_request;
   logic [SLOT_BITS-1:0]   finish_slot;
   logic                   finish_done;
+  logic                   drain_converted;
   logic [SLOT_BITS-1:0]   lookup_slot;
   logic [13:0]            lookup_tag;
   logic                   lookup_is_slab;
@@ -182,6 +183,7 @@ module reduce_slice
     .finish_request (finish_request),
     .finish_slot    (finish_slot),
     .finish_done    (finish_done),
+    .drain_converted (drain_converted),
     .lookup_slot    (lookup_slot),
     .lookup_tag     (lookup_tag),
     .lookup_is_slab (lookup_is_slab),
@@ -246,6 +248,7 @@ module reduce_slice
     .finish_request (finish_request),
     .finish_slot    (finish_slot),
     .finish_done    (finish_done),
+    .converted      (drain_converted),
     .flush_slab     (flush_slab),
     .flush_busy     (flush_busy),
     .read_request   (read_request),

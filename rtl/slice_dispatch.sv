@@ -40,6 +40,7 @@ module slice_dispatch
   input  logic                   finish_request,
   input  logic [SLOT_BITS-1:0]   finish_slot,
   output logic                   finish_done,
+  input  logic                   drain_converted,
 
   input  logic [SLOT_BITS-1:0]   lookup_slot,
   output logic [13:0]            lookup_tag,
@@ -237,8 +238,9 @@ module slice_dispatch
           end
         end else if (held_valid) begin
           if (!current_is_slab && (held_dense || COUNT_BITS'(entries) > current_room)) begin
-            // Block converts before the beat is summed
-            if (two_free) begin
+            // Block converts before the beat is summed. One slab stays free for the drain's
+            // conversions unless the drain's current block already holds it.
+            if (two_free || (any_free && drain_converted)) begin
               start_take = 1'b1;
               next_state = TAKE;
             end else begin

@@ -22,6 +22,7 @@ module slice_drain
   output logic                 finish_request,
   output logic [SLOT_BITS-1:0] finish_slot,
   input  logic                 finish_done,
+  output logic                 converted,     // the current block holds the slab it was converted into
 
   output logic [SLAB_BITS-1:0] flush_slab,
   input  logic                 flush_busy,
@@ -135,6 +136,16 @@ module slice_drain
       tag <= lookup_tag;
       slab <= lookup_slab;
     end
+  end
+
+  // The flag holds from the conversion of a complete list block until its slab is retired
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      converted <= 1'b0;
+    else if (state == CONVERT && finish_done)
+      converted <= 1'b1;
+    else if (state == FINISH)
+      converted <= 1'b0;
   end
 
   assign finish_request = state == CONVERT;

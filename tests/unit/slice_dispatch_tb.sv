@@ -42,6 +42,7 @@ module slice_dispatch_tb;
   logic                   finish_request;
   logic [SLOT_BITS-1:0]   finish_slot;
   logic                   finish_done;
+  logic                   drain_converted;
   logic [SLOT_BITS-1:0]   lookup_slot;
   logic [13:0]            lookup_tag;
   logic                   lookup_is_slab;
@@ -78,6 +79,7 @@ module slice_dispatch_tb;
     .finish_request (finish_request),
     .finish_slot    (finish_slot),
     .finish_done    (finish_done),
+    .drain_converted (drain_converted),
     .lookup_slot    (lookup_slot),
     .lookup_tag     (lookup_tag),
     .lookup_is_slab (lookup_is_slab),
@@ -364,6 +366,7 @@ module slice_dispatch_tb;
   int cover_list_finishes;
   int cover_empty_finishes;
   int cover_slab_waits;
+  int cover_reserve_conversions;
   int cover_inside_beat;
   int cover_resets;
   int cover_long_lists [SLOTS];
@@ -375,6 +378,7 @@ module slice_dispatch_tb;
   int    cycle = 0;
   bit    previous_finish_request;
   bit    previous_two_free;
+  bit    previous_reserve_free;
   bit    in_reset;
   bit    have_head;
   beat_t head_beat;
@@ -486,7 +490,10 @@ module slice_dispatch_tb;
         return;
       end
       slot = int'(held_beat.slot);
-      check(previous_two_free, $sformatf("slot %0d converted with fewer than two slabs free", slot));
+      check(previous_two_free || previous_reserve_free,
+            $sformatf("slot %0d converted with fewer than two slabs free and the reserve not in the drain", slot));
+      if (!previous_two_free)
+        cover_reserve_conversions++;
       scatter_list(slot, SLAB_BITS'(slab));
       scatter_beat = 1'b1;
       ref_is_slab[slot] = 1'b1;
@@ -557,6 +564,13 @@ module slice_dispatch_tb;
       check(!held_convert && held_ops.size() == 0 && !(scatter_beat && scatter_ops.size() != 0),
             $sformatf("slot %0d completed before its final beat was summed", slot));
     drain_fifo.push_back(slot);
+
+    // Some blocks stop counting against the open slabs at completion, one step past the
+    // contract, so that a conversion can wait while the drain still holds their slabs
+    if (block_slab_bound[slot] && chance(30)) begin
+      block_slab_bound[slot] = 1'b0;
+      slab_bound_blocks--;
+    end
   endtask
 
   task automatic flush_block(input int slot);
@@ -647,7 +661,8 @@ module slice_dispatch_tb;
       pop_beat();
     if (slab_wait) begin
       cover_slab_waits++;
-      check(held && held_convert && !two_free, "slab wait with no conversion due or two slabs free");
+      check(held && held_convert && !two_free && !(any_free && drain_converted),
+            "slab wait with no conversion due, two slabs free, or one free and the reserve in the drain");
     end
     if (finish_request && held && held_issued != 0 && held_ops.size() != 0)
       cover_inside_beat++;
@@ -660,6 +675,7 @@ module slice_dispatch_tb;
     int first_free;
     previous_finish_request = finish_request;
     previous_two_free = two_free;
+    previous_reserve_free = any_free && drain_converted;
     rst_n = !reset;
     op_ready = chance(80);
     if (in_reset) begin
@@ -668,6 +684,7 @@ module slice_dispatch_tb;
       free_slab = '0;
       two_free = 1'b1;
       any_free = 1'b1;
+      drain_converted = 1'b0;
       return;
     end
 
@@ -699,6 +716,9 @@ module slice_dispatch_tb;
     free_slab = SLAB_BITS'(first_free);
     two_free = free_count >= 2;
     any_free = free_count >= 1;
+
+    // The drain holds the slab of a list block that it finished until it flushes the block
+    drain_converted = drain_state == DRAIN_FLUSH && drain_taken;
 
     finish_request = drain_state == DRAIN_FINISH && drain_wait == 0;
     finish_slot = SLOT_BITS'(drain_slot);
@@ -765,9 +785,11 @@ module slice_dispatch_tb;
     $display("resets %0d, conversions %0d by threshold and %0d dense, finishes %0d of lists and %0d empty",
              cover_resets, cover_threshold_conversions, cover_dense_conversions, cover_list_finishes,
              cover_empty_finishes);
-    $display("slab wait cycles %0d, finish requests inside a beat %0d", cover_slab_waits, cover_inside_beat);
+    $display("slab wait cycles %0d, finish requests inside a beat %0d, conversions on the drain's reserve %0d",
+             cover_slab_waits, cover_inside_beat, cover_reserve_conversions);
     check(cover_threshold_conversions != 0 && cover_dense_conversions != 0 && cover_list_finishes != 0 &&
-          cover_empty_finishes != 0 && cover_slab_waits != 0 && cover_inside_beat != 0 && cover_resets == SEGMENTS - 1,
+          cover_empty_finishes != 0 && cover_slab_waits != 0 && cover_inside_beat != 0 &&
+          cover_reserve_conversions != 0 && cover_resets == SEGMENTS - 1,
           "coverage of conversions, finishes, waits or resets");
     for (int slot = 0; slot < SLOTS; slot++)
       check(cover_long_lists[slot] != 0 && cover_slab_blocks[slot] != 0 && cover_list_blocks[slot] != 0 &&
