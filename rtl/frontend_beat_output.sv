@@ -17,7 +17,7 @@ module frontend_beat_output
   input  logic [PORTS-1:0][1:0]     held_count,
 
   input  logic [SLOTS-1:0][3:0]     slot_expected,
-  input  logic [5:0]                threshold,
+  input  logic [SLOTS-1:0][5:0]     slot_threshold,
 
   // BEAT OUTPUT
   output logic                      beat_valid,
@@ -123,7 +123,7 @@ module frontend_beat_output
     beat_count <= count;
     beat_open <= valid && opening;
     beat_final <= valid && finishing;
-    beat_threshold <= threshold;
+    beat_threshold <= slot_threshold[sent_slot];
   end
 
 endmodule

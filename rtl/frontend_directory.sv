@@ -16,6 +16,7 @@ module frontend_directory
   input  logic [PORTS-1:0]                  request,
   input  logic [PORTS-1:0][13:0]            request_tag,
   input  logic [PORTS-1:0][3:0]             request_expected,
+  input  logic [5:0]                        threshold,
   output logic [PORTS-1:0]                  issue,
 
   // RESULTS
@@ -27,6 +28,7 @@ module frontend_directory
   input  logic [SLICES-1:0]                 release_valid,
   input  logic [SLICES-1:0][4:0]            release_slot,
   output logic [SLICES-1:0][SLOTS-1:0][3:0] slot_expected,
+  output logic [SLICES-1:0][SLOTS-1:0][5:0] slot_threshold,
 
   // STATISTICS
   output logic                              set_waiting,
@@ -115,6 +117,7 @@ module frontend_directory
 
   logic [SLICES-1:0][SLOTS-1:0]      last_lookup; // the next lookup closes the entry
   logic [SLICES-1:0][SLOTS-1:0][3:0] expected;
+  logic [SLICES-1:0][SLOTS-1:0][5:0] thresholds;
 
   logic [SLICES-1:0][4:0]    free_slot;
   logic [SLICES-1:0]         free_available;
@@ -349,6 +352,7 @@ module frontend_directory
     logic [SLOTS-1:0][3:0] slice_remaining;     // lookups still to come
     logic [SLOTS-1:0]      slice_last_lookup;
     logic [SLOTS-1:0][3:0] slice_expected;
+    logic [SLOTS-1:0][5:0] slice_threshold;  // T at the block's first lookup
 
     clock_gate u_gate (
       .clk         (clk),
@@ -364,6 +368,7 @@ module frontend_directory
             slice_remaining[slot] <= compare_expected;
             slice_last_lookup[slot] <= compare_expected == 4'd1;
             slice_expected[slot] <= compare_expected;
+            slice_threshold[slot] <= threshold;
           end else begin
             slice_remaining[slot] <= slice_remaining[slot] - 1'b1;
             slice_last_lookup[slot] <= slice_remaining[slot] == 4'd2;
@@ -374,9 +379,11 @@ module frontend_directory
 
     assign last_lookup[target] = slice_last_lookup;
     assign expected[target] = slice_expected;
+    assign thresholds[target] = slice_threshold;
   end
 
   assign slot_expected = expected;
+  assign slot_threshold = thresholds;
 
   // FREE SLOTS
   for (genvar index = 0; index < SLICES; index++) begin : g_free_slots

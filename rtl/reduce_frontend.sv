@@ -145,6 +145,7 @@ module reduce_frontend
   logic [SLICES-1:0][4:0]            sent_slot;
   logic [SLICES-1:0]                 sent_last;
   logic [SLICES-1:0][SLOTS-1:0][3:0] slot_expected;
+  logic [SLICES-1:0][SLOTS-1:0][5:0] slot_threshold;
 
   logic [SLICES-1:0]                 beat_valid;
   logic [SLICES-1:0][63:0]           beat_data;
@@ -242,6 +243,7 @@ module reduce_frontend
     .request              (lookup_request),
     .request_tag          (lookup_tag),
     .request_expected     (lookup_expected),
+    .threshold            (threshold),
     .issue                (lookup_issue),
     .result_valid         (result_valid),
     .result_success       (result_success),
@@ -249,6 +251,7 @@ module reduce_frontend
     .release_valid        (release_valid),
     .release_slot         (release_slot),
     .slot_expected        (slot_expected),
+    .slot_threshold       (slot_threshold),
     .set_waiting          (set_waiting),
     .slot_waiting         (slot_waiting),
     .contribution_counted (contribution_counted)
@@ -294,7 +297,7 @@ module reduce_frontend
       .held_first     (held_first),
       .held_count     (held_count),
       .slot_expected  (slot_expected[slice]),
-      .threshold      (threshold),
+      .slot_threshold (slot_threshold[slice]),
       .beat_valid     (beat_valid[slice]),
       .beat_data      (beat_data[slice]),
       .beat_tag       (beat_tag[slice]),
