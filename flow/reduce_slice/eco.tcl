@@ -7,11 +7,7 @@ set db [ord::get_db]
 set start_cells [llength [$block getInsts]]
 
 # ROUTING LAYERS
-# As in the base run's global route
-set_global_routing_layer_adjustment M2 0.25
-set_global_routing_layer_adjustment M3 0.20
-set_global_routing_layer_adjustment M4 0.10
-set_global_routing_layer_adjustment M5 0.20
+source [file join [file dirname [info script]] layers.tcl]
 set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
