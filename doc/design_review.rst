@@ -89,7 +89,8 @@ reset during a gated cycle, registered stand-ins for late enables).
      - Lowering T with eight list blocks open in a slice made all of them ask
        for a slab, and the eighth waited ahead of beats the others needed.
      - moderate
-     - T is copied into the slot when the block opens.
+     - A block keeps the T of its first lookup, so a write to ``THRESHOLD``
+       changes no open block.
      - sparse
    * - R10
      - At about 2.1 W/mm2 of SRAM power, point feeds 50 um apart would drop

@@ -408,7 +408,10 @@ The engine depends on the switch for these rules:
   can deadlock, and it has no way out short of a core reset.
 - After a core reset, resend every block that was open at the reset, each
   contribution from its first beat. Beats before the first ``first`` on a
-  port are discarded.
+  port are discarded. A beat offered during the reset may be withdrawn. A
+  first beat still offered when ``ready`` rises opens its block with its own
+  expected field, and where that block was open at the reset, its
+  contribution is one of the resent ones.
 - Discard a result whose egress beats were cut off by a core reset.
 - Send one ring frame at a time, framed as the interface specification gives
   under Ring, and the next only after the previous one has returned.

@@ -57,7 +57,8 @@ Bits        Field        Meaning
 15          first        first beat of a contribution or result
 16          last         last beat of a contribution or result
 20:17       expected     number of contributions to the block, minus one
-22:21       count        entries in a sparse beat (0, 1 or 2; 3 is never sent)
+22:21       count        entries in a sparse beat (0, 1 or 2; 3 is never sent),
+                         ignored on a dense beat
 23          reserved     sent as 0, ignored
 =========== ============ ========================================================
 
@@ -70,10 +71,11 @@ A dense contribution is exactly 32 beats. Beat k carries elements 4k to 4k+3,
 element 4k+i in bits 16i+15 to 16i, each a BF16 value.
 
 A sparse beat carries ``count`` entries. Entry 0 is bits 31:0 and entry 1 is
-bits 63:32. An entry holds a BF16 value in bits 15:0 and the element index in
-bits 22:16. Its other bits are sent as 0 and ignored. A sparse contribution
-has one or more beats. An empty sparse contribution is one beat with first,
-last and a count of 0.
+bits 63:32. Slots past ``count`` are ignored. An entry holds a BF16 value in
+bits 15:0 and the element index in bits 22:16. Its other bits are sent as 0
+and ignored. A sparse contribution has one or more beats. An empty sparse
+contribution is one beat with first, last and a count of 0. A beat with a
+count of 0 may come anywhere in a sparse contribution.
 
 Contributions and blocks
 ------------------------
@@ -94,11 +96,13 @@ contribution closes its directory entry, so the next contribution with the
 same tag opens a new block, even while beats of the old one are still queued.
 Lookups of different ports are ordered by the engine, not by their arrival,
 so the switch may send a tag for a new block only after the first beat of the
-old block's result has left egress, or at once when every contribution of
-the old block came on the port that carries the new one.
+old block's result has left egress, or at once on the port that carried every
+contribution of the old block. The new block's contributions on other ports
+wait for that first result beat.
 
 Element values are summed in FP32, in the order in which their beats enter
-the slice, starting from +0. An element that no contribution names is +0.
+the slice, entry 0 before entry 1, starting from +0. An element that no
+contribution names is +0.
 
 Arithmetic
 ----------
@@ -128,7 +132,8 @@ nonzero). With nnz nonzero results the block is sent sparse when
 ceil(nnz / 2) is below 32, in max(1, ceil(nnz / 2)) beats, else dense in 32
 beats. A sparse result lists its nonzero elements in ascending index, two to
 a beat, entry 0 first. Its last beat has count 1 when nnz is odd. An
-all-zero block is one sparse beat with count 0, first and last set.
+all-zero block is one sparse beat with count 0, first and last set. Unused
+slots and the other bits of an entry are sent as 0.
 
 The beats of one result leave back to back, though valid may drop between
 them. Results of blocks held by one slice leave in the order the blocks
@@ -154,10 +159,11 @@ blocks per slice that are slabs         7       the slice waits at the beat that
 A lookup that waits holds only its own port. It waits from its first attempt
 that finds no room until the attempt that succeeds, and ``SET_WAITS`` and
 ``SLOT_WAITS`` count every cycle of that span, however often the lookup is
-retried. The encoder holds at most 16 finished results that have not left
-egress, and any further complete block keeps its slab until its result can
-move. A slab wait holds the slice's
-crossbar grant, so it stops every port whose head beat addresses that slice.
+retried. A lookup that finds neither a free way nor a free slot counts in
+``SET_WAITS`` only. The encoder holds at most 16 finished results that have
+not left egress, and any further complete block keeps its slab until its
+result can move. A slab wait holds the slice's crossbar grant, so it stops
+every port whose head beat addresses that slice.
 Past these counts the engine can deadlock. Wait cycles of each kind are
 counted in registers.
 
@@ -193,7 +199,7 @@ Reset          Minimum low time What it does
                                 least 256 further cycles.
 ``ring_rst_n`` 50 ns            clears the ring bridge and drops the frame in
                                 progress. The core keeps running. ``ring_out_valid``
-                                falls within three ``ring_clk`` edges of the fall.
+                                falls within four ``ring_clk`` edges of the fall.
 ============== ================ ==================================================
 
 Both clocks run during a reset. The minimum length covers five ``ring_clk``
@@ -202,6 +208,10 @@ reset and settle.
 
 After a core reset each ingress port discards beats until one arrives with
 first set, and the switch resends every block that was open at the reset.
+The switch may withdraw a beat offered during a core reset. A first beat
+still offered when ``ingressN_ready`` rises opens its block with its own
+expected field, and where that block was open at the reset, its contribution
+is one of the resent ones.
 A result cut off at egress by a core reset is discarded by the neighbour.
 A ring access that reaches the engine while the core is in reset completes
 with the error status.
@@ -255,7 +265,8 @@ Address    Name                Type Contents
 0x00       ``CAPACITY``        RO   [7:0] slots per slice (32), [15:8] slabs per slice for open
                                     blocks (7), [23:16] ways per set (4), [31:24] ``LANES``
 0x01       ``SCRATCH``         RW   free for ring tests
-0x10       ``THRESHOLD``       RW   [5:0] list threshold T, reset 16; values above 32 act as 32
+0x10       ``THRESHOLD``       RW   [5:0] list threshold T (reset 16, values above 32 act as
+                                    32), [31:6] read 0
 0x11       ``SET_WAITS``       RO   cycles in which some lookup waited for a directory way
 0x12       ``SLOT_WAITS``      RO   cycles in which some lookup waited for a slot
 0x13       ``CONTRIBUTIONS``   RO   contributions looked up
@@ -267,9 +278,9 @@ Address    Name                Type Contents
 0x62       ``EGRESS_STALLS``   RO   cycles ``egress_valid`` was high and ``egress_ready`` low
 ========== =================== ==== ========================================================
 
-T is copied into a block when its first beat passes the crossbar. A block stays a list while its entry
-count is at most T, and becomes a slab when an entry would take the count past
-T, or when it receives a dense contribution. A write to ``THRESHOLD`` changes
+A block takes T at its first lookup. It stays a list while its entry count is
+at most T, and becomes a slab when an entry would take the count past T, or
+when it receives a dense contribution. A write to ``THRESHOLD`` changes
 only blocks opened after it.
 
 Where requests meet
@@ -292,7 +303,8 @@ A read hits an element still in the adder      the issue waits, or takes forward
                                                sum is as if every add were in beat order
 Threshold write with blocks open               only blocks opened after the write use it
 Ring access during a core reset                done and error set
-Ring frame cut by a ring reset                 dropped; neither forwarded nor carried out
+Ring frame cut by a ring reset                 not forwarded or returned. A write may or may
+                                               not take effect, so the controller reads back
 Beat in the first cycle after a core reset     waits for the directory sweep, then moves
 ============================================== ==============================================
 
@@ -327,7 +339,7 @@ Field            Width Meaning
 ``count``        2     sparse entries in the beat
 ``open``         1     first beat of the block to pass the crossbar
 ``final``        1     last beat of the block's last contribution
-``threshold``    6     T, valid with ``open``
+``threshold``    6     the block's T, valid with ``open``
 ``credit``       1     input to the front end: the slice freed one queue entry
 ================ ===== ========================================================
 

@@ -70,7 +70,9 @@ Front end
   grant is held from a contribution's first beat to its last, so a slice sums
   one whole contribution at a time and two contributions to one block never
   interleave. Each slice has 8 credits, one per entry of its input queue.
-  The first beat of a block to pass carries ``open`` and the current T.
+  A block takes T at its first lookup, and the front end holds that T per
+  slot beside the expected count. The first beat of a block to pass carries
+  ``open`` and the held T.
 - **After a core reset** the front end writes every directory word to zero
   (256 cycles) with ``ready`` low. Each port then discards beats until one
   with ``first`` set arrives.
@@ -86,17 +88,22 @@ Slice
 - **List append.** The two 256x64 list SRAMs hold 1,024 entries of 32 bits,
   32 for each slot. That is the longest list T allows, so lists need no
   allocation.
-- **Density monitor.** Each slot keeps its entry count and its own copy of T,
-  taken from the beat that carries ``open``. A ring write to ``THRESHOLD`` therefore affects
-  only blocks opened after it. An entry that would take the count past T, or
-  a dense contribution, makes the block convert before its beat is summed.
+- **Density monitor.** Each slot keeps its entry count and the T that
+  arrives with ``open``, so a ring write to ``THRESHOLD`` affects only blocks
+  opened after it. An entry that would take the count past T, or a dense
+  contribution, makes the block convert before its beat is summed.
 - **Conversion.** A free slab is taken, its row valid bits are cleared and
   the list entries are scatter-added into it through the accumulate loop. The
   beat that caused the conversion waits at the head of the queue and is then
-  summed into the slab. Seven slabs serve open blocks. The eighth is kept for
-  converting complete list blocks, so a complete block can always be finished
-  while open blocks hold seven slabs. An open block that finds no slab free
-  waits at the head of the queue with the crossbar grant held (a slab wait).
+  summed into the slab.
+- **Slab reserve.** Seven slabs serve open blocks and the eighth is kept for
+  converting complete list blocks. An open block converts when two slabs are
+  free, or when one is free and the drain's current block already holds the
+  slab it was converted into (from its conversion until that slab is
+  retired). A complete block can then always be finished, and within the
+  capacity contract no beat waits for a slab. Past the contract an open
+  block that may not take a slab waits at the head of the queue with the
+  crossbar grant held (a slab wait).
 - **Drain and release.** Complete blocks are finished in completion order. A
   list block is converted first, then the slab is read out on ``drain_`` in
   32 beats of four FP32 elements, each beat spending one encoder credit.
@@ -192,7 +199,11 @@ Top
   the nonzero results and writes the block into one of the two buffer SRAMs,
   alternating by block. The encoding is known only once the whole block has
   been counted, which is why the block is buffered. The sparse packer then
-  reads it back and sends it through the egress skid buffer.
+  reads it back and sends it through the egress skid buffer. The buffer holds
+  16 finished blocks. A block's buffer slot and its descriptor (tag and
+  nonzero count) stay taken until the packer has sent the block's last
+  result beat into the egress register, and the write side grants a new
+  block to a slice only while fewer than 16 blocks are held.
 
 Memories
 --------
@@ -280,11 +291,13 @@ once at their port.
   No handshake then completes on the edge at which that logic enters reset,
   and an asynchronous assertion never reaches a neighbour's flops.
 - **Minimum length.** Both resets must be low for at least 50 ns, five
-  ``ring_clk`` cycles. A reset needs up to three edges of its own clock to be
-  seen, and the other side of the bridge then needs up to three edges of its
-  clock to see the handshake return to idle. For either reset the slow side
-  takes 30 ns and the fast side 3 ns, which leaves 17 ns of margin. The
-  synchronizer latency on assertion is part of this length.
+  ``ring_clk`` cycles. A reset needs up to four edges of its own clock to be
+  seen, because a fall inside the first synchronizer flop's setup window can
+  resolve one edge late. The other side of the bridge then needs up to three
+  edges of its clock to see the handshake return to idle. The ring reset is
+  the longer case, with 40 ns on the ring side and 3 ns on the core side,
+  which leaves 7 ns of margin. The synchronizer latency on assertion is part
+  of this length.
 - **Scan mode** bypasses the synchronizers, so the tester drives the resets
   directly.
 
@@ -332,8 +345,8 @@ slice        A0 stage of the accumulator    86        ``p_advance``
 slice        counters, one gate each        96        the counted event, or fewer
                                                       than two free slabs for
                                                       ``slab_waits``
-front end    directory slot counts, one     1,152     a lookup of the slice in the
-             gate a slice                             compare stage
+front end    directory slot counts and      1,920     a lookup of the slice in the
+             thresholds, one gate a slice             compare stage
 front end    slot marks of the beat         640       a beat to one of the group's
              outputs, one gate a group of             slots
              eight slots
