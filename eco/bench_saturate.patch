@@ -71,7 +71,7 @@
      errors += check_widen(16'h3F80, 32'h3F80_0000);
 --- a/tb/reduce_tb.sv
 +++ b/tb/reduce_tb.sv
-@@ -325,6 +325,7 @@
+@@ -399,6 +399,7 @@
        end
      end
  
@@ -79,7 +79,7 @@
      results_seen++;
      if (!header_dense(beats[0].header)) begin
        sparse_results++;
-@@ -335,6 +336,64 @@
+@@ -409,6 +410,64 @@
      plan_finished(tag);
    endfunction
  
@@ -144,8 +144,8 @@
    // INGRESS DRIVERS
    contribution port_parts [PORTS][$];
    int          port_beat [PORTS];
-@@ -3038,6 +3097,346 @@
-       check_registers();
+@@ -3422,6 +3481,346 @@
+       wait_idle(10000, $sformatf("list blocks in slice %0d across a threshold write", slice));
      endtask
  
 +    // SATURATION
@@ -491,9 +491,9 @@
      // RUN SELECTION
      task automatic run_test();
        case (test_name)
-@@ -3091,6 +3490,11 @@
+@@ -3490,6 +3889,11 @@
            start_engine(100.0);
-           test_random();
+           test_threshold_lookup();
          end
 +        "saturate": begin
 +          watchdog_ns = 100000.0;
@@ -503,7 +503,7 @@
          default: begin
            fail($sformatf("no test named %s", test_name));
          end
-@@ -3147,6 +3551,8 @@
+@@ -3549,6 +3953,8 @@
      slot_waits_allowed = 1'b0;
      slab_waits_allowed = 1'b0;
      cut_results = 0;
@@ -512,7 +512,7 @@
      background_busy = 1'b0;
      noise_on_idle = 1'b1;
      egress_ready_percent = 100;
-@@ -3168,7 +3574,7 @@
+@@ -3571,7 +3977,7 @@
      if (!$value$plusargs("period_ns=%f", core_period)) begin
        core_period = 1.0;
      end
@@ -523,8 +523,8 @@
      // The ring clock stays within 1% of 10 ns and drifts against the core clock
 --- a/tb/runs.txt
 +++ b/tb/runs.txt
-@@ -9,3 +9,4 @@
- +test=resets +seed=9 +verilator+rand+reset+2 +verilator+seed+9
- +test=random +seed=10
- +test=tables +seed=12
+@@ -12,3 +12,4 @@
+ +test=egress_hold +seed=13
+ +test=slab_reserve +seed=14
+ +test=threshold_lookup +seed=15
 ++test=saturate +seed=11

@@ -113,6 +113,9 @@ module reduce_tb;
   result_queue expected_by_tag [int];
   int          pending_results;
   int          bench_threshold;       // T as written, 0 to 63
+  int          threshold_next;        // T of a write still on the ring
+  bit          threshold_writing;
+  block_record recent_records[$];     // blocks whose lookup may trail their first beat
   bit          core_reset_window;
 
   // Engine counters as the bench predicts them since the last core reset
@@ -128,8 +131,34 @@ module reduce_tb;
   bit slab_waits_allowed;
   int cut_results;
 
+  function automatic int limited_threshold(input int value);
+    return (value > LIST_LIMIT) ? LIST_LIMIT : value;
+  endfunction
+
   function automatic int effective_threshold();
-    return (bench_threshold > LIST_LIMIT) ? LIST_LIMIT : bench_threshold;
+    return limited_threshold(bench_threshold);
+  endfunction
+
+  // A block takes T at its first lookup, a few cycles after its first beat is
+  // taken, and the engine applies a write before the frame returns. A block
+  // that opens near or during a write may therefore hold either value, so it
+  // keeps the larger one and must convert only past both.
+  localparam longint LOOKUP_SLACK = 64;
+
+  function automatic void straddle_threshold(input block_record record, input int value);
+    if (limited_threshold(value) > record.threshold) begin
+      record.threshold = limited_threshold(value);
+    end
+  endfunction
+
+  function automatic void note_threshold_write(input int value);
+    threshold_writing = 1'b1;
+    threshold_next = value;
+    foreach (recent_records[i]) begin
+      if (core_cycle - recent_records[i].opened_cycle <= LOOKUP_SLACK) begin
+        straddle_threshold(recent_records[i], value);
+      end
+    end
   endfunction
 
   function automatic void sum_parts(input contribution parts[$], input bit reverse,
@@ -218,6 +247,14 @@ module reduce_tb;
         record = new(14'(tag), expected);
         open_blocks[tag] = record;
         record.threshold = effective_threshold();
+        record.opened_cycle = core_cycle;
+        if (threshold_writing) begin
+          straddle_threshold(record, threshold_next);
+        end
+        while ((recent_records.size() > 0) && (core_cycle - recent_records[0].opened_cycle > LOOKUP_SLACK)) begin
+          void'(recent_records.pop_front());
+        end
+        recent_records.push_back(record);
       end
       record = open_blocks[tag];
       record.looked_up++;
@@ -276,6 +313,40 @@ module reduce_tb;
   endfunction
 
   // RESULT CHECK
+  function automatic bit same_result(input beat_t beats[$], input expected_result expected);
+    if (beats.size() != expected.beats.size()) begin
+      return 1'b0;
+    end
+    foreach (beats[k]) begin
+      if ((beats[k].header[23:14] !== expected.beats[k].header[23:14]) ||
+          (header_dense(beats[k].header) && (beats[k].data !== expected.beats[k].data))) begin
+        return 1'b0;
+      end
+      if (!header_dense(beats[k].header) &&
+          (((header_count(beats[k].header) >= 2'd1) && (beats[k].data[31:0] !== expected.beats[k].data[31:0])) ||
+           ((header_count(beats[k].header) == 2'd2) && (beats[k].data[63:32] !== expected.beats[k].data[63:32])))) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  // A wrong result that equals another complete block's is reported as such
+  function automatic void name_owner(input beat_t beats[$], input logic [13:0] tag);
+    result_queue waiting;
+
+    foreach (expected_by_tag[other]) begin
+      waiting = expected_by_tag[other];
+      foreach (waiting.items[i]) begin
+        if ((other != int'(tag)) && same_result(beats, waiting.items[i])) begin
+          fail($sformatf("the result under tag %0h carries the contents of the complete block with tag %0h",
+                         tag, other));
+          return;
+        end
+      end
+    end
+  endfunction
+
   function automatic void check_result(input beat_t beats[$]);
     expected_result expected;
     logic [13:0]    tag;
@@ -292,6 +363,9 @@ module reduce_tb;
     end
     expected = expected_by_tag[int'(tag)].items.pop_front();
     pending_results--;
+    if (!same_result(beats, expected)) begin
+      name_owner(beats, tag);
+    end
 
     if (beats.size() != expected.beats.size()) begin
       fail($sformatf("tag %0h: %0d result beats, expected %0d (first beat %06h %016h, expected %06h %016h)",
@@ -342,6 +416,7 @@ module reduce_tb;
   int          port_gap [PORTS];
   bit          port_gap_known [PORTS];
   bit          port_presenting [PORTS];
+  bit          port_withdraw [PORTS];
   longint      accepted_total;
   bit          noise_on_idle;
 
@@ -349,6 +424,15 @@ module reduce_tb;
     contribution head;
 
     for (int p = 0; p < PORTS; p++) begin
+      if (port_withdraw[p]) begin
+        port_withdraw[p] = 1'b0;
+        port_presenting[p] = 1'b0;
+        port_gap_known[p] = 1'b0;
+        port_wait[p] = 0;
+        ingress_valid[p] <= 1'b0;
+        continue;
+      end
+
       if ((ingress_valid[p] === 1'b1) && (ingress_ready[p] === 1'b1)) begin
         take_beat(p, ingress_header[p], ingress_data[p]);
         accepted_total++;
@@ -397,6 +481,13 @@ module reduce_tb;
     port_parts[part.port].push_back(part);
   endfunction
 
+  // A gap of PORT_HOLD cycles ahead of a beat lasts until the test resumes the port
+  localparam int PORT_HOLD = 1000000;
+
+  function automatic void resume_port(input int port);
+    port_gap[port] = 0;
+  endfunction
+
   function automatic int queued_beats(input int port);
     int total;
 
@@ -418,6 +509,7 @@ module reduce_tb;
 
   // EGRESS MONITOR
   int     egress_ready_percent;
+  int     egress_ready_every;    // nonzero: ready in one cycle of this many instead
   bit     egress_stopped;
   bit     egress_checking;
   bit     egress_held;
@@ -476,6 +568,8 @@ module reduce_tb;
 
     if (egress_stopped) begin
       egress_ready <= 1'b0;
+    end else if (egress_ready_every > 0) begin
+      egress_ready <= (core_cycle % longint'(egress_ready_every)) == 0;
     end else begin
       egress_ready <= (int'($urandom % 100) < egress_ready_percent);
     end
@@ -525,15 +619,46 @@ module reduce_tb;
   end
 
   // RESET SEQUENCES
-  // The release flushes what the reset destroyed and resends, as the switch
-  // does, every block whose result had not left. A contribution whose first
-  // beat is still waiting at a port is kept and counts as resent.
+  // The flush drops what the reset destroyed and resends, as the switch does,
+  // every block whose result had not left. A first beat still offered when
+  // ready rises opens its block with its own expected field. Such a beat is
+  // kept, as one of its block's resent contributions, only when that field is
+  // the block's count. Any other is withdrawn and resent in its block's order,
+  // behind the contribution that opens the block on its port.
+  function automatic block_plan plan_of(input contribution part);
+    foreach (plans_open[i]) begin
+      foreach (plans_open[i].parts[j]) begin
+        if (plans_open[i].parts[j] == part) begin
+          return plans_open[i];
+        end
+      end
+    end
+    return null;
+  endfunction
+
+  function automatic bit opens_with_count(input contribution part);
+    block_plan plan;
+
+    plan = plan_of(part);
+    return (plan != null) && (int'(header_expected(part.beats[0].header)) + 1 == plan.expected);
+  endfunction
+
+  // The driver drops valid at its next edge, so the withdrawal cannot race the
+  // beat it would present in the same time step
+  function automatic void withdraw_port(input int port);
+    port_parts[port] = {};
+    port_beat[port] = 0;
+    port_withdraw[port] = 1'b1;
+  endfunction
+
   function automatic void core_reset_flush();
     contribution kept[$];
+    contribution head;
     bit          is_kept;
 
     open_blocks.delete();
     expected_by_tag.delete();
+    recent_records.delete();
     pending_results = 0;
     if (result_open) begin
       cut_results++;
@@ -553,15 +678,21 @@ module reduce_tb;
       conversions_max[s] = 0;
     end
 
+    // The rest of a contribution cut by the reset is sent and discarded by its port
     for (int p = 0; p < PORTS; p++) begin
       port_record[p] = null;
       port_taken[p] = null;
       port_discard[p] = 1'b1;
       if (port_parts[p].size() > 0) begin
-        if (port_beat[p] == 0) begin
-          kept.push_back(port_parts[p][0]);
+        head = port_parts[p][0];
+        if (port_beat[p] > 0) begin
+          port_parts[p] = {head};
+        end else if (opens_with_count(head)) begin
+          kept.push_back(head);
+          port_parts[p] = {head};
+        end else begin
+          withdraw_port(p);
         end
-        port_parts[p] = {port_parts[p][0]};
       end
     end
 
@@ -587,14 +718,17 @@ module reduce_tb;
   // task once instead of expanding it at every call.
   class sequences;
 
+    // The flush runs halfway through the reset, once ready has fallen, so a
+    // withdrawn beat leaves the port while the core is still in reset
     task automatic core_reset(input real low_ns);
       core_rst_n = 1'b0;
       core_reset_window = 1'b1;
-      #(low_ns);
+      #(low_ns / 2.0);
+      core_reset_flush();
+      #(low_ns / 2.0);
       core_rst_n = 1'b1;
       core_reset_window = 1'b0;
       sweep_cycles = -1;
-      core_reset_flush();
     endtask
 
     task automatic ring_reset(input real low_ns);
@@ -696,8 +830,10 @@ module reduce_tb;
     endtask
 
     task automatic write_threshold(input int value);
+      note_threshold_write(value);
       ring_write(REG_THRESHOLD, 32'(value));
       bench_threshold = value;
+      threshold_writing = 1'b0;
     endtask
 
     // REGISTER CHECK
@@ -3038,6 +3174,254 @@ module reduce_tb;
       check_registers();
     endtask
 
+    // EGRESS HOLD
+    // More blocks complete while egress is held than the encoder buffers.
+    // Every result must still leave whole and under its own tag. A core reset
+    // ahead of each case starts it from an empty engine, so that a block lost
+    // in one case cannot hide a fault in the next.
+    task automatic test_egress_hold();
+      egress_ready_percent = 100;
+      held_dense_blocks();
+      core_reset(60.0);
+      wait_ready(2000);
+      held_list_blocks();
+      core_reset(60.0);
+      wait_ready(2000);
+      held_random();
+      check_registers();
+    endtask
+
+    function automatic bf16_t small_integer(input int value);
+      int top;
+
+      top = 7;
+      while (!value[top]) begin
+        top--;
+      end
+      return {1'b0, 8'(127 + top), 7'(value << (7 - top))};
+    endfunction
+
+    // Nineteen one-beat list blocks of slice 1, each in its own set. Block k
+    // holds k + 1 at element k and 2.0 at element k + 50.
+    task automatic held_list_blocks();
+      localparam int BLOCKS = 19;
+      block_plan plan;
+      int        indices[$];
+      bf16_t     values[$];
+
+      egress_stopped = 1'b1;
+      for (int k = 0; k < BLOCKS; k++) begin
+        plan = new_plan(14'((32'h1D + 28 * k) % SETS), 1);
+        indices = {k, k + 50};
+        values = {small_integer(k + 1), 16'h4000};
+        plan.parts.push_back(sparse_contribution(k % PORTS, plan.tag, 4'd0, indices, values));
+        plan.slab = 1'b0;
+        release_plan(plan);
+      end
+      wait_ports(1000, "list blocks behind a held egress");
+      wait_cycles(2000);
+      if (results_seen != 0) begin
+        fail($sformatf("%0d results left egress while egress_ready was low", results_seen));
+      end
+
+      egress_stopped = 1'b0;
+      egress_ready_percent = 100;
+      wait_idle(5000, "list blocks behind a held egress");
+    endtask
+
+    // Eighteen one-contribution dense blocks over the four slices complete
+    // while egress is held, then drain with egress ready every tenth cycle
+    task automatic held_dense_blocks();
+      localparam int BLOCKS = 18;
+      block_plan plan;
+
+      egress_stopped = 1'b1;
+      for (int k = 0; k < BLOCKS; k++) begin
+        plan = new_plan(14'(256 * 3 + (32'h1C + 33 * k) % SETS), 1);
+        plan.parts.push_back(exact_dense(k % PORTS, plan.tag, 0, 0));
+        release_plan(plan);
+      end
+      wait_ports(3000, "dense blocks behind a held egress");
+      wait_cycles(1500);
+
+      egress_stopped = 1'b0;
+      egress_ready_every = 10;
+      wait_idle(20000, "dense blocks behind a slow egress");
+      egress_ready_every = 0;
+    endtask
+
+    // Random traffic while egress stops for long stretches
+    task automatic held_random();
+      profile_t profile;
+
+      profile = default_profile();
+      profile.max_contributions = 3;
+      profile.queue_target = 16;
+      background_traffic(40, profile);
+      for (int round = 0; round < 30; round++) begin
+        if (!background_busy && ports_empty() && (plans_open.size() == 0)) begin
+          break;
+        end
+        egress_stopped = 1'b1;
+        wait_cycles(1200);
+        egress_stopped = 1'b0;
+        egress_ready_percent = 40;
+        wait_cycles(300);
+      end
+      egress_ready_percent = 100;
+      wait_background();
+      wait_idle(10000, "random traffic with egress held");
+    endtask
+
+    // SLAB RESERVE
+    // Slice 0 holds six open slab blocks and a complete list block converted
+    // for its drain, which waits behind a full encoder. A seventh open block
+    // may then take the last free slab, because the contract allows seven.
+    task automatic test_slab_reserve();
+      block_plan plans[$];
+      block_plan plan;
+      block_plan seventh;
+      int        indices[$];
+      int        waits;
+
+      egress_ready_percent = 100;
+      for (int i = 0; i < SLAB_BLOCKS - 1; i++) begin
+        plan = new_plan(14'(256 * 60 + 4 * i), 2);
+        plan.parts.push_back(exact_dense(i % PORTS, plan.tag, 1, 10));
+        plan.parts.push_back(exact_dense((i + 1) % PORTS, plan.tag, 1, 10));
+        hold_plan(plan);
+        plans.push_back(plan);
+        push_part(plan.parts[0]);
+      end
+      wait_ports(3000, "six slab blocks in slice 0");
+      wait_cycles(100);
+
+      // Sixteen results of slices 1 to 3 fill the encoder
+      egress_stopped = 1'b1;
+      for (int i = 0; i < 16; i++) begin
+        plan = new_plan(14'(256 * 61 + 1 + i % 3 + 4 * (i / 3)), 1);
+        plan.parts.push_back(exact_dense(1 + i % 3, plan.tag, 0, 10));
+        release_plan(plan);
+      end
+      wait_ports(3000, "sixteen results behind a held egress");
+      wait_cycles(1000);
+
+      // Two list blocks of slice 0 complete
+      for (int i = 0; i < 2; i++) begin
+        plan = new_plan(14'(256 * 62 + 4 * i), 1);
+        indices = {17 + 40 * i};
+        plan.parts.push_back(listed_sparse(2 + i, plan.tag, 0, indices));
+        plan.slab = 1'b0;
+        release_plan(plan);
+      end
+      wait_ports(1000, "two list blocks in slice 0");
+      wait_cycles(500);
+
+      seventh = new_plan(14'(256 * 60 + 4 * (SLAB_BLOCKS - 1)), 1);
+      seventh.parts.push_back(exact_dense(1, seventh.tag, 0, 10));
+      release_plan(seventh);
+      wait_cycles(2000);
+      if (seventh.parts[0].last_taken < 0) begin
+        fail($sformatf("the seventh slab block of slice 0 took %0d of its %0d beats while egress was held",
+                       (port_parts[1].size() > 0) && (port_parts[1][0] == seventh.parts[0]) ? port_beat[1] : 0,
+                       DENSE_BEATS));
+      end
+      read_counter(slice_register(REG_SLAB_WAITS, 0), waits);
+      if (waits != 0) begin
+        fail($sformatf("SLAB_WAITS0 reads %0d with seven slab blocks open in slice 0", waits));
+      end
+
+      egress_stopped = 1'b0;
+      foreach (plans[i]) begin
+        push_part(plans[i].parts[1]);
+      end
+      wait_idle(10000, "seventh slab block in slice 0");
+      check_registers();
+    endtask
+
+    // THRESHOLD AT LOOKUP
+    // Block Y holds the crossbar grant of its slice with valid low between
+    // beats while block X is looked up on another port. T then falls from 32
+    // to 0 before X's first beat passes the crossbar. X opened at T = 32, so
+    // its four entries keep it a list.
+    task automatic test_threshold_lookup();
+      egress_ready_percent = 100;
+      threshold_straddle(2, 0);
+      threshold_straddle(3, SLAB_BLOCKS);
+      check_registers();
+    endtask
+
+    task automatic threshold_straddle(input int slice, input int slab_blocks);
+      block_plan   plans[$];
+      block_plan   plan;
+      block_plan   holder;
+      block_plan   looked;
+      int          indices[$];
+      int          conversions;
+      logic [13:0] base;
+
+      base = 14'(256 * (8 + 4 * slice) + slice);
+      write_threshold(32);
+      for (int i = 0; i < slab_blocks; i++) begin
+        plan = new_plan(base + 14'(4 * (2 + i)), 2);
+        plan.parts.push_back(exact_dense(3 * (i % 2), plan.tag, 1, 10));
+        plan.parts.push_back(exact_dense(3 * ((i + 1) % 2), plan.tag, 1, 10));
+        hold_plan(plan);
+        plans.push_back(plan);
+        push_part(plan.parts[0]);
+      end
+      wait_ports(3000, "slab blocks ahead of a threshold write");
+      wait_cycles(100);
+
+      holder = new_plan(base, 2);
+      holder.parts.push_back(exact_sparse(1, holder.tag, 1, 20, 100));
+      holder.parts[0].gaps = {0, 1 + int'($urandom % 150), PORT_HOLD};
+      holder.parts.push_back(exact_sparse(1, holder.tag, 1, 2));
+      holder.slab = 1'b0;
+      looked = new_plan(base + 14'(4), 2);
+      indices = {9, 60, 101};
+      looked.parts.push_back(listed_sparse(2, looked.tag, 1, indices));
+      indices = {33};
+      looked.parts.push_back(listed_sparse(2, looked.tag, 1, indices));
+      looked.slab = 1'b0;
+      hold_plan(holder);
+      hold_plan(looked);
+
+      push_part(holder.parts[0]);
+      for (int i = 0; (i < 2000) && !((port_parts[1].size() > 0) && (port_parts[1][0] == holder.parts[0]) &&
+                                       (port_beat[1] >= 2)); i++) begin
+        @(posedge core_clk);
+      end
+      push_part(looked.parts[0]);
+      for (int i = 0; (i < 2000) && (looked.parts[0].first_taken < 0); i++) begin
+        @(posedge core_clk);
+      end
+      if ((holder.parts[0].first_taken < 0) || (looked.parts[0].first_taken < 0)) begin
+        fail($sformatf("the first beats of tags %0h and %0h were not taken", holder.tag, looked.tag));
+      end
+      wait_cycles(30);
+      ring_expect(REG_CONTRIBUTIONS, 32'(looked_up), "CONTRIBUTIONS before the threshold write");
+
+      write_threshold(0);
+      resume_port(1);
+      for (int i = 0; (i < 2000) && (holder.parts[0].last_taken < 0); i++) begin
+        @(posedge core_clk);
+      end
+      wait_cycles(100);
+      read_counter(slice_register(REG_CONVERSIONS, slice), conversions);
+      if (conversions != slab_blocks) begin
+        fail($sformatf("CONVERSIONS%0d reads %0d with %0d slab blocks and a list block opened at T = 32 past the crossbar after a write of T = 0",
+                       slice, conversions, slab_blocks));
+      end
+
+      push_part(holder.parts[1]);
+      push_part(looked.parts[1]);
+      foreach (plans[i]) begin
+        push_part(plans[i].parts[1]);
+      end
+      wait_idle(10000, $sformatf("list blocks in slice %0d across a threshold write", slice));
+    endtask
+
     // RUN SELECTION
     task automatic run_test();
       case (test_name)
@@ -3091,6 +3475,21 @@ module reduce_tb;
           start_engine(100.0);
           test_random();
         end
+        "egress_hold": begin
+          watchdog_ns = 100000.0;
+          start_engine(100.0);
+          test_egress_hold();
+        end
+        "slab_reserve": begin
+          watchdog_ns = 50000.0;
+          start_engine(100.0);
+          test_slab_reserve();
+        end
+        "threshold_lookup": begin
+          watchdog_ns = 50000.0;
+          start_engine(100.0);
+          test_threshold_lookup();
+        end
         default: begin
           fail($sformatf("no test named %s", test_name));
         end
@@ -3118,6 +3517,7 @@ module reduce_tb;
       port_gap[p] = 0;
       port_gap_known[p] = 1'b0;
       port_presenting[p] = 1'b0;
+      port_withdraw[p] = 1'b0;
       port_record[p] = null;
       port_taken[p] = null;
       port_discard[p] = 1'b1;
@@ -3138,6 +3538,8 @@ module reduce_tb;
     accepted_total = 0;
     pending_results = 0;
     bench_threshold = THRESHOLD_RESET;
+    threshold_next = THRESHOLD_RESET;
+    threshold_writing = 1'b0;
     core_reset_window = 1'b1;
     looked_up = 0;
     results_seen = 0;
@@ -3150,6 +3552,7 @@ module reduce_tb;
     background_busy = 1'b0;
     noise_on_idle = 1'b1;
     egress_ready_percent = 100;
+    egress_ready_every = 0;
     egress_stopped = 1'b0;
     egress_checking = 1'b0;
     egress_held = 1'b0;

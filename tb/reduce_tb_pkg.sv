@@ -239,7 +239,8 @@ package reduce_tb_pkg;
     int          expected;
     int          looked_up;
     int          completed;
-    int          threshold;  // T when the block opened
+    int          threshold;     // T at the block's first lookup
+    longint      opened_cycle;  // core cycle of the first beat taken
     contribution parts[$];
 
     function new(input logic [13:0] block_tag, input int contributions);
@@ -248,6 +249,7 @@ package reduce_tb_pkg;
       looked_up = 0;
       completed = 0;
       threshold = THRESHOLD_RESET;
+      opened_cycle = 0;
     endfunction
   endclass
 
