@@ -75,9 +75,6 @@
       "+test=resets +seed=9 +verilator+rand+reset+2 +verilator+seed+9",
       "+test=random +seed=10",
       "+test=tables +seed=12",
-      "+test=egress_hold +seed=13",
-      "+test=slab_reserve +seed=14",
-      "+test=threshold_lookup +seed=15",
       "+test=saturate +seed=11"
     ]
   },

@@ -144,7 +144,7 @@
    // INGRESS DRIVERS
    contribution port_parts [PORTS][$];
    int          port_beat [PORTS];
-@@ -3422,6 +3481,346 @@
+@@ -3428,6 +3487,346 @@
        wait_idle(10000, $sformatf("list blocks in slice %0d across a threshold write", slice));
      endtask
  
@@ -491,9 +491,9 @@
      // RUN SELECTION
      task automatic run_test();
        case (test_name)
-@@ -3490,6 +3889,11 @@
-           start_engine(100.0);
-           test_threshold_lookup();
+@@ -3487,6 +3886,11 @@
+           restart_engine();
+           test_egress_hold();
          end
 +        "saturate": begin
 +          watchdog_ns = 100000.0;
@@ -503,7 +503,7 @@
          default: begin
            fail($sformatf("no test named %s", test_name));
          end
-@@ -3549,6 +3953,8 @@
+@@ -3546,6 +3950,8 @@
      slot_waits_allowed = 1'b0;
      slab_waits_allowed = 1'b0;
      cut_results = 0;
@@ -512,7 +512,7 @@
      background_busy = 1'b0;
      noise_on_idle = 1'b1;
      egress_ready_percent = 100;
-@@ -3571,7 +3977,7 @@
+@@ -3568,7 +3974,7 @@
      if (!$value$plusargs("period_ns=%f", core_period)) begin
        core_period = 1.0;
      end
@@ -523,8 +523,8 @@
      // The ring clock stays within 1% of 10 ns and drifts against the core clock
 --- a/tb/runs.txt
 +++ b/tb/runs.txt
-@@ -12,3 +12,4 @@
- +test=egress_hold +seed=13
- +test=slab_reserve +seed=14
- +test=threshold_lookup +seed=15
+@@ -9,3 +9,4 @@
+ +test=resets +seed=9 +verilator+rand+reset+2 +verilator+seed+9
+ +test=random +seed=10
+ +test=tables +seed=12
 ++test=saturate +seed=11

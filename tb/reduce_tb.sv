@@ -737,6 +737,12 @@ module reduce_tb;
       ring_rst_n = 1'b1;
     endtask
 
+    // Tests that share a run start from an empty engine
+    task automatic restart_engine();
+      core_reset(60.0);
+      wait_ready(2000);
+    endtask
+
     task automatic wait_ready(input int limit);
       for (int i = 0; i < limit; i++) begin
         @(posedge core_clk);
@@ -3441,9 +3447,13 @@ module reduce_tb;
           test_directory();
         end
         "slab": begin
-          watchdog_ns = 200000.0;
+          watchdog_ns = 300000.0;
           start_engine(100.0);
           test_slab();
+          restart_engine();
+          test_slab_reserve();
+          restart_engine();
+          test_threshold_lookup();
         end
         "tables": begin
           watchdog_ns = 150000.0;
@@ -3471,24 +3481,11 @@ module reduce_tb;
           test_resets();
         end
         "random": begin
-          watchdog_ns = 300000.0;
+          watchdog_ns = 400000.0;
           start_engine(100.0);
           test_random();
-        end
-        "egress_hold": begin
-          watchdog_ns = 100000.0;
-          start_engine(100.0);
+          restart_engine();
           test_egress_hold();
-        end
-        "slab_reserve": begin
-          watchdog_ns = 50000.0;
-          start_engine(100.0);
-          test_slab_reserve();
-        end
-        "threshold_lookup": begin
-          watchdog_ns = 50000.0;
-          start_engine(100.0);
-          test_threshold_lookup();
         end
         default: begin
           fail($sformatf("no test named %s", test_name));
