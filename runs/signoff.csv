@@ -7,13 +7,13 @@ reduce_frontend,core_area_um2,8273.95
 reduce_frontend,die_area_um2,8606.78
 reduce_frontend,excepted_endpoints,0
 reduce_frontend,exceptions,4
-reduce_frontend,hold_slack_ns,0.006947
+reduce_frontend,hold_slack_ns,0.007969
 reduce_frontend,period_ns,1
-reduce_frontend,power_mw,12.9398
-reduce_frontend,setup_slack_ns,0.017561
-reduce_frontend,synth_cells,21739
-reduce_frontend,timed_endpoints,29708
-reduce_frontend,wire_length_um,158262
+reduce_frontend,power_mw,12.8734
+reduce_frontend,setup_slack_ns,0.026777
+reduce_frontend,synth_cells,24733
+reduce_frontend,timed_endpoints,32780
+reduce_frontend,wire_length_um,170706
 reduce_frontend_fast,bench_dense_elements_per_cycle,15.59
 reduce_frontend_fast,bench_steady_end_ns,2851
 reduce_frontend_fast,bench_steady_start_ns,699
@@ -37,13 +37,13 @@ reduce_slice,core_area_um2,10981.1
 reduce_slice,die_area_um2,11217.6
 reduce_slice,excepted_endpoints,0
 reduce_slice,exceptions,4
-reduce_slice,hold_slack_ns,0.004237
+reduce_slice,hold_slack_ns,0.00599
 reduce_slice,period_ns,1
-reduce_slice,power_mw,40.6056
-reduce_slice,setup_slack_ns,0.020408
-reduce_slice,synth_cells,18305
-reduce_slice,timed_endpoints,20384
-reduce_slice,wire_length_um,155317
+reduce_slice,power_mw,40.5384
+reduce_slice,setup_slack_ns,0.01193
+reduce_slice,synth_cells,18344
+reduce_slice,timed_endpoints,20388
+reduce_slice,wire_length_um,159323
 reduce_slice_fast,bench_dense_elements_per_cycle,15.59
 reduce_slice_fast,bench_steady_end_ns,2851
 reduce_slice_fast,bench_steady_start_ns,699
@@ -68,13 +68,13 @@ reduce_slice_sat,die_area_um2,11217.6
 reduce_slice_sat,eco_cells,170
 reduce_slice_sat,excepted_endpoints,0
 reduce_slice_sat,exceptions,4
-reduce_slice_sat,hold_slack_ns,0.005007
+reduce_slice_sat,hold_slack_ns,0.005563
 reduce_slice_sat,period_ns,1
-reduce_slice_sat,power_mw,40.6167
-reduce_slice_sat,setup_slack_ns,0.018824
-reduce_slice_sat,synth_cells,18408
-reduce_slice_sat,timed_endpoints,20384
-reduce_slice_sat,wire_length_um,156743
+reduce_slice_sat,power_mw,40.5522
+reduce_slice_sat,setup_slack_ns,0.013323
+reduce_slice_sat,synth_cells,17911
+reduce_slice_sat,timed_endpoints,20388
+reduce_slice_sat,wire_length_um,160742
 reduce_slice_sat_fast,bench_dense_elements_per_cycle,15.59
 reduce_slice_sat_fast,bench_steady_end_ns,2851
 reduce_slice_sat_fast,bench_steady_start_ns,699
@@ -99,14 +99,14 @@ reduce_top,core_area_um2,75161.1
 reduce_top,die_area_um2,77696.8
 reduce_top,excepted_endpoints,372
 reduce_top,exceptions,16
-reduce_top,hold_slack_ns,0.008738
+reduce_top,hold_slack_ns,0.009811
 reduce_top,max_delays_ns,1
 reduce_top,period_ns,1
 reduce_top,power_mw,190.86
-reduce_top,setup_slack_ns,0.022129
-reduce_top,synth_cells,13454
-reduce_top,timed_endpoints,29863
-reduce_top,wire_length_um,367669
+reduce_top,setup_slack_ns,0.012935
+reduce_top,synth_cells,13385
+reduce_top,timed_endpoints,29835
+reduce_top,wire_length_um,375145
 reduce_top_fast,bench_dense_elements_per_cycle,15.59
 reduce_top_fast,bench_steady_end_ns,2851
 reduce_top_fast,bench_steady_start_ns,699
@@ -131,14 +131,14 @@ reduce_top_sat,core_area_um2,75161.1
 reduce_top_sat,die_area_um2,77696.8
 reduce_top_sat,excepted_endpoints,372
 reduce_top_sat,exceptions,16
-reduce_top_sat,hold_slack_ns,0.008738
+reduce_top_sat,hold_slack_ns,0.009811
 reduce_top_sat,max_delays_ns,1
 reduce_top_sat,period_ns,1
 reduce_top_sat,power_mw,190.905
-reduce_top_sat,setup_slack_ns,0.022137
-reduce_top_sat,synth_cells,13454
-reduce_top_sat,timed_endpoints,29863
-reduce_top_sat,wire_length_um,367669
+reduce_top_sat,setup_slack_ns,0.012935
+reduce_top_sat,synth_cells,13385
+reduce_top_sat,timed_endpoints,29835
+reduce_top_sat,wire_length_um,375145
 reduce_top_sat_fast,bench_dense_elements_per_cycle,15.59
 reduce_top_sat_fast,bench_steady_end_ns,2851
 reduce_top_sat_fast,bench_steady_start_ns,699
