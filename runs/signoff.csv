@@ -22,13 +22,13 @@ reduce_frontend_fast,core_area_um2,8273.95
 reduce_frontend_fast,die_area_um2,8606.78
 reduce_frontend_fast,excepted_endpoints,0
 reduce_frontend_fast,exceptions,4
-reduce_frontend_fast,hold_slack_ns,0.008244
+reduce_frontend_fast,hold_slack_ns,0.008034
 reduce_frontend_fast,period_ns,0.909
-reduce_frontend_fast,power_mw,13.8774
-reduce_frontend_fast,setup_slack_ns,0.030567
-reduce_frontend_fast,synth_cells,21794
-reduce_frontend_fast,timed_endpoints,29708
-reduce_frontend_fast,wire_length_um,154599
+reduce_frontend_fast,power_mw,13.972
+reduce_frontend_fast,setup_slack_ns,0.023191
+reduce_frontend_fast,synth_cells,24059
+reduce_frontend_fast,timed_endpoints,32780
+reduce_frontend_fast,wire_length_um,172061
 reduce_slice,bench_dense_elements_per_cycle,15.59
 reduce_slice,bench_steady_end_ns,3123
 reduce_slice,bench_steady_start_ns,759
@@ -52,13 +52,13 @@ reduce_slice_fast,core_area_um2,10981.1
 reduce_slice_fast,die_area_um2,11217.6
 reduce_slice_fast,excepted_endpoints,0
 reduce_slice_fast,exceptions,4
-reduce_slice_fast,hold_slack_ns,0.005009
+reduce_slice_fast,hold_slack_ns,0.007408
 reduce_slice_fast,period_ns,0.909
-reduce_slice_fast,power_mw,41.0767
-reduce_slice_fast,setup_slack_ns,0.020732
-reduce_slice_fast,synth_cells,17787
-reduce_slice_fast,timed_endpoints,20384
-reduce_slice_fast,wire_length_um,152927
+reduce_slice_fast,power_mw,41.1363
+reduce_slice_fast,setup_slack_ns,0.02405
+reduce_slice_fast,synth_cells,18062
+reduce_slice_fast,timed_endpoints,20388
+reduce_slice_fast,wire_length_um,153179
 reduce_slice_sat,bench_dense_elements_per_cycle,15.59
 reduce_slice_sat,bench_steady_end_ns,3123
 reduce_slice_sat,bench_steady_start_ns,759
@@ -84,13 +84,13 @@ reduce_slice_sat_fast,die_area_um2,11217.6
 reduce_slice_sat_fast,eco_cells,156
 reduce_slice_sat_fast,excepted_endpoints,0
 reduce_slice_sat_fast,exceptions,4
-reduce_slice_sat_fast,hold_slack_ns,0.00468
+reduce_slice_sat_fast,hold_slack_ns,0.007612
 reduce_slice_sat_fast,period_ns,0.909
-reduce_slice_sat_fast,power_mw,41.0887
-reduce_slice_sat_fast,setup_slack_ns,0.020613
-reduce_slice_sat_fast,synth_cells,17836
-reduce_slice_sat_fast,timed_endpoints,20384
-reduce_slice_sat_fast,wire_length_um,153989
+reduce_slice_sat_fast,power_mw,41.1525
+reduce_slice_sat_fast,setup_slack_ns,0.023913
+reduce_slice_sat_fast,synth_cells,18032
+reduce_slice_sat_fast,timed_endpoints,20388
+reduce_slice_sat_fast,wire_length_um,155172
 reduce_top,bench_dense_elements_per_cycle,15.59
 reduce_top,bench_steady_end_ns,3123
 reduce_top,bench_steady_start_ns,759
@@ -115,14 +115,14 @@ reduce_top_fast,core_area_um2,75161.1
 reduce_top_fast,die_area_um2,77696.8
 reduce_top_fast,excepted_endpoints,372
 reduce_top_fast,exceptions,16
-reduce_top_fast,hold_slack_ns,0.010876
+reduce_top_fast,hold_slack_ns,0.010725
 reduce_top_fast,max_delays_ns,1.909
 reduce_top_fast,period_ns,0.909
 reduce_top_fast,power_mw,194.461
-reduce_top_fast,setup_slack_ns,0.016688
-reduce_top_fast,synth_cells,13524
-reduce_top_fast,timed_endpoints,29817
-reduce_top_fast,wire_length_um,384760
+reduce_top_fast,setup_slack_ns,0.026351
+reduce_top_fast,synth_cells,13527
+reduce_top_fast,timed_endpoints,29873
+reduce_top_fast,wire_length_um,400243
 reduce_top_sat,bench_dense_elements_per_cycle,15.59
 reduce_top_sat,bench_steady_end_ns,3123
 reduce_top_sat,bench_steady_start_ns,759
@@ -147,11 +147,11 @@ reduce_top_sat_fast,core_area_um2,75161.1
 reduce_top_sat_fast,die_area_um2,77696.8
 reduce_top_sat_fast,excepted_endpoints,372
 reduce_top_sat_fast,exceptions,16
-reduce_top_sat_fast,hold_slack_ns,0.010876
+reduce_top_sat_fast,hold_slack_ns,0.010725
 reduce_top_sat_fast,max_delays_ns,1.909
 reduce_top_sat_fast,period_ns,0.909
 reduce_top_sat_fast,power_mw,194.509
-reduce_top_sat_fast,setup_slack_ns,0.016664
-reduce_top_sat_fast,synth_cells,13524
-reduce_top_sat_fast,timed_endpoints,29817
-reduce_top_sat_fast,wire_length_um,384760
+reduce_top_sat_fast,setup_slack_ns,0.02633
+reduce_top_sat_fast,synth_cells,13527
+reduce_top_sat_fast,timed_endpoints,29873
+reduce_top_sat_fast,wire_length_um,400243
