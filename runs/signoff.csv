@@ -2,7 +2,7 @@ name,figure,value
 reduce_frontend,bench_dense_elements_per_cycle,15.59
 reduce_frontend,bench_steady_end_ns,3123
 reduce_frontend,bench_steady_start_ns,759
-reduce_frontend,cell_area_um2,4407.4
+reduce_frontend,cell_area_um2,4881.15
 reduce_frontend,core_area_um2,8273.95
 reduce_frontend,die_area_um2,8606.78
 reduce_frontend,excepted_endpoints,0
@@ -17,7 +17,7 @@ reduce_frontend,wire_length_um,170706
 reduce_frontend_fast,bench_dense_elements_per_cycle,15.59
 reduce_frontend_fast,bench_steady_end_ns,2851
 reduce_frontend_fast,bench_steady_start_ns,699
-reduce_frontend_fast,cell_area_um2,4378.58
+reduce_frontend_fast,cell_area_um2,4881.88
 reduce_frontend_fast,core_area_um2,8273.95
 reduce_frontend_fast,die_area_um2,8606.78
 reduce_frontend_fast,excepted_endpoints,0
@@ -32,7 +32,7 @@ reduce_frontend_fast,wire_length_um,172061
 reduce_slice,bench_dense_elements_per_cycle,15.59
 reduce_slice,bench_steady_end_ns,3123
 reduce_slice,bench_steady_start_ns,759
-reduce_slice,cell_area_um2,3299.86
+reduce_slice,cell_area_um2,3267.68
 reduce_slice,core_area_um2,10981.1
 reduce_slice,die_area_um2,11217.6
 reduce_slice,excepted_endpoints,0
@@ -47,7 +47,7 @@ reduce_slice,wire_length_um,159323
 reduce_slice_fast,bench_dense_elements_per_cycle,15.59
 reduce_slice_fast,bench_steady_end_ns,2851
 reduce_slice_fast,bench_steady_start_ns,699
-reduce_slice_fast,cell_area_um2,3284.2
+reduce_slice_fast,cell_area_um2,3290.65
 reduce_slice_fast,core_area_um2,10981.1
 reduce_slice_fast,die_area_um2,11217.6
 reduce_slice_fast,excepted_endpoints,0
@@ -62,10 +62,10 @@ reduce_slice_fast,wire_length_um,153179
 reduce_slice_sat,bench_dense_elements_per_cycle,15.59
 reduce_slice_sat,bench_steady_end_ns,3123
 reduce_slice_sat,bench_steady_start_ns,759
-reduce_slice_sat,cell_area_um2,3315
+reduce_slice_sat,cell_area_um2,3283.91
 reduce_slice_sat,core_area_um2,10981.1
 reduce_slice_sat,die_area_um2,11217.6
-reduce_slice_sat,eco_cells,170
+reduce_slice_sat,eco_cells,184
 reduce_slice_sat,excepted_endpoints,0
 reduce_slice_sat,exceptions,4
 reduce_slice_sat,hold_slack_ns,0.005563
@@ -78,10 +78,10 @@ reduce_slice_sat,wire_length_um,160742
 reduce_slice_sat_fast,bench_dense_elements_per_cycle,15.59
 reduce_slice_sat_fast,bench_steady_end_ns,2851
 reduce_slice_sat_fast,bench_steady_start_ns,699
-reduce_slice_sat_fast,cell_area_um2,3298.29
+reduce_slice_sat_fast,cell_area_um2,3305.1
 reduce_slice_sat_fast,core_area_um2,10981.1
 reduce_slice_sat_fast,die_area_um2,11217.6
-reduce_slice_sat_fast,eco_cells,156
+reduce_slice_sat_fast,eco_cells,160
 reduce_slice_sat_fast,excepted_endpoints,0
 reduce_slice_sat_fast,exceptions,4
 reduce_slice_sat_fast,hold_slack_ns,0.007612
@@ -94,7 +94,7 @@ reduce_slice_sat_fast,wire_length_um,155172
 reduce_top,bench_dense_elements_per_cycle,15.59
 reduce_top,bench_steady_end_ns,3123
 reduce_top,bench_steady_start_ns,759
-reduce_top,cell_area_um2,3787.75
+reduce_top,cell_area_um2,3779.02
 reduce_top,core_area_um2,75161.1
 reduce_top,die_area_um2,77696.8
 reduce_top,excepted_endpoints,372
@@ -110,7 +110,7 @@ reduce_top,wire_length_um,375145
 reduce_top_fast,bench_dense_elements_per_cycle,15.59
 reduce_top_fast,bench_steady_end_ns,2851
 reduce_top_fast,bench_steady_start_ns,699
-reduce_top_fast,cell_area_um2,3801.43
+reduce_top_fast,cell_area_um2,3835.53
 reduce_top_fast,core_area_um2,75161.1
 reduce_top_fast,die_area_um2,77696.8
 reduce_top_fast,excepted_endpoints,372
@@ -126,7 +126,7 @@ reduce_top_fast,wire_length_um,400243
 reduce_top_sat,bench_dense_elements_per_cycle,15.59
 reduce_top_sat,bench_steady_end_ns,3123
 reduce_top_sat,bench_steady_start_ns,759
-reduce_top_sat,cell_area_um2,3787.75
+reduce_top_sat,cell_area_um2,3779.02
 reduce_top_sat,core_area_um2,75161.1
 reduce_top_sat,die_area_um2,77696.8
 reduce_top_sat,excepted_endpoints,372
@@ -142,7 +142,7 @@ reduce_top_sat,wire_length_um,375145
 reduce_top_sat_fast,bench_dense_elements_per_cycle,15.59
 reduce_top_sat_fast,bench_steady_end_ns,2851
 reduce_top_sat_fast,bench_steady_start_ns,699
-reduce_top_sat_fast,cell_area_um2,3801.43
+reduce_top_sat_fast,cell_area_um2,3835.53
 reduce_top_sat_fast,core_area_um2,75161.1
 reduce_top_sat_fast,die_area_um2,77696.8
 reduce_top_sat_fast,excepted_endpoints,372
