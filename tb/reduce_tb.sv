@@ -3352,8 +3352,10 @@ module reduce_tb;
     // its four entries keep it a list.
     task automatic test_threshold_lookup();
       egress_ready_percent = 100;
-      threshold_straddle(2, 0);
-      threshold_straddle(3, SLAB_BLOCKS);
+      for (int slice = 0; slice < SLICES - 1; slice++) begin
+        threshold_straddle(slice, 0);
+      end
+      threshold_straddle(SLICES - 1, SLAB_BLOCKS);
       check_registers();
     endtask
 
@@ -3362,6 +3364,7 @@ module reduce_tb;
       block_plan   plan;
       block_plan   holder;
       block_plan   looked;
+      block_plan   later;
       int          indices[$];
       int          conversions;
       logic [13:0] base;
@@ -3409,6 +3412,21 @@ module reduce_tb;
       ring_expect(REG_CONTRIBUTIONS, 32'(looked_up), "CONTRIBUTIONS before the threshold write");
 
       write_threshold(0);
+
+      // A block of the slice opened after the write leaves the waiting block's T alone
+      later = new_plan(base + 14'(4 * 12), 2);
+      indices = {};
+      later.parts.push_back(listed_sparse(3, later.tag, 1, indices));
+      later.parts.push_back(listed_sparse(3, later.tag, 1, indices));
+      later.slab = 1'b0;
+      hold_plan(later);
+      push_part(later.parts[0]);
+      for (int i = 0; (i < 2000) && (later.parts[0].first_taken < 0); i++) begin
+        @(posedge core_clk);
+      end
+      wait_cycles(30);
+      ring_expect(REG_CONTRIBUTIONS, 32'(looked_up), "CONTRIBUTIONS after a lookup behind the threshold write");
+
       resume_port(1);
       for (int i = 0; (i < 2000) && (holder.parts[0].last_taken < 0); i++) begin
         @(posedge core_clk);
@@ -3422,6 +3440,7 @@ module reduce_tb;
 
       push_part(holder.parts[1]);
       push_part(looked.parts[1]);
+      push_part(later.parts[1]);
       foreach (plans[i]) begin
         push_part(plans[i].parts[1]);
       end
