@@ -144,7 +144,7 @@
    // INGRESS DRIVERS
    contribution port_parts [PORTS][$];
    int          port_beat [PORTS];
-@@ -3447,6 +3506,346 @@
+@@ -3451,6 +3510,346 @@
        wait_idle(10000, $sformatf("list blocks in slice %0d across a threshold write", slice));
      endtask
  
@@ -491,7 +491,7 @@
      // RUN SELECTION
      task automatic run_test();
        case (test_name)
-@@ -3506,6 +3905,11 @@
+@@ -3510,6 +3909,11 @@
            restart_engine();
            test_egress_hold();
          end
@@ -503,7 +503,7 @@
          default: begin
            fail($sformatf("no test named %s", test_name));
          end
-@@ -3565,6 +3969,8 @@
+@@ -3569,6 +3973,8 @@
      slot_waits_allowed = 1'b0;
      slab_waits_allowed = 1'b0;
      cut_results = 0;
@@ -512,7 +512,7 @@
      background_busy = 1'b0;
      noise_on_idle = 1'b1;
      egress_ready_percent = 100;
-@@ -3587,7 +3993,7 @@
+@@ -3591,7 +3997,7 @@
      if (!$value$plusargs("period_ns=%f", core_period)) begin
        core_period = 1.0;
      end

@@ -3387,11 +3387,13 @@ module reduce_tb;
       holder.parts[0].gaps = {0, 1 + int'($urandom % 150), PORT_HOLD};
       holder.parts.push_back(exact_sparse(1, holder.tag, 1, 2));
       holder.slab = 1'b0;
-      looked = new_plan(base + 14'(4), 2);
+      looked = new_plan(base + 14'(4), 3);
       indices = {9, 60, 101};
-      looked.parts.push_back(listed_sparse(2, looked.tag, 1, indices));
+      looked.parts.push_back(listed_sparse(2, looked.tag, 2, indices));
+      indices = {};
+      looked.parts.push_back(listed_sparse(0, looked.tag, 2, indices));
       indices = {33};
-      looked.parts.push_back(listed_sparse(2, looked.tag, 1, indices));
+      looked.parts.push_back(listed_sparse(2, looked.tag, 2, indices));
       looked.slab = 1'b0;
       hold_plan(holder);
       hold_plan(looked);
@@ -3413,7 +3415,9 @@ module reduce_tb;
 
       write_threshold(0);
 
-      // A block of the slice opened after the write leaves the waiting block's T alone
+      // A further lookup of the waiting block, and a block of the slice opened after the
+      // write, leave the waiting block's T alone
+      push_part(looked.parts[1]);
       later = new_plan(base + 14'(4 * 12), 2);
       indices = {};
       later.parts.push_back(listed_sparse(3, later.tag, 1, indices));
@@ -3421,7 +3425,7 @@ module reduce_tb;
       later.slab = 1'b0;
       hold_plan(later);
       push_part(later.parts[0]);
-      for (int i = 0; (i < 2000) && (later.parts[0].first_taken < 0); i++) begin
+      for (int i = 0; (i < 2000) && ((later.parts[0].first_taken < 0) || (looked.parts[1].first_taken < 0)); i++) begin
         @(posedge core_clk);
       end
       wait_cycles(30);
@@ -3439,7 +3443,7 @@ module reduce_tb;
       end
 
       push_part(holder.parts[1]);
-      push_part(looked.parts[1]);
+      push_part(looked.parts[2]);
       push_part(later.parts[1]);
       foreach (plans[i]) begin
         push_part(plans[i].parts[1]);
