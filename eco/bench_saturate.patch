@@ -144,8 +144,8 @@
    // INGRESS DRIVERS
    contribution port_parts [PORTS][$];
    int          port_beat [PORTS];
-@@ -3451,6 +3510,346 @@
-       wait_idle(10000, $sformatf("list blocks in slice %0d across a threshold write", slice));
+@@ -3551,6 +3610,346 @@
+       check_registers();
      endtask
  
 +    // SATURATION
@@ -491,7 +491,7 @@
      // RUN SELECTION
      task automatic run_test();
        case (test_name)
-@@ -3510,6 +3909,11 @@
+@@ -3612,6 +4011,11 @@
            restart_engine();
            test_egress_hold();
          end
@@ -503,7 +503,7 @@
          default: begin
            fail($sformatf("no test named %s", test_name));
          end
-@@ -3569,6 +3973,8 @@
+@@ -3671,6 +4075,8 @@
      slot_waits_allowed = 1'b0;
      slab_waits_allowed = 1'b0;
      cut_results = 0;
@@ -512,7 +512,7 @@
      background_busy = 1'b0;
      noise_on_idle = 1'b1;
      egress_ready_percent = 100;
-@@ -3591,7 +3997,7 @@
+@@ -3693,7 +4099,7 @@
      if (!$value$plusargs("period_ns=%f", core_period)) begin
        core_period = 1.0;
      end

@@ -3451,6 +3451,106 @@ module reduce_tb;
       wait_idle(10000, $sformatf("list blocks in slice %0d across a threshold write", slice));
     endtask
 
+    // SLOT THRESHOLDS
+    // Blocks of one slice are looked up at T = 15 while another block of the slice holds
+    // its crossbar grant, so their first beats wait across later lookups of the slice and
+    // a write of T = 0. Each keeps T = 15 and stays a list with 15 entries. Two rounds put
+    // such blocks in 28 of the 32 slots.
+    task automatic threshold_slots_round(input int slice, input int round, input int waiting,
+                                         inout block_plan plans[$]);
+      block_plan   holder;
+      block_plan   plan;
+      block_plan   blocks[$];
+      int          indices[$];
+      int          conversions;
+      logic [13:0] base;
+
+      base = 14'(256 * (20 + 2 * round) + slice);
+      write_threshold(15);
+      holder = new_plan(base, 2);
+      holder.parts.push_back(exact_sparse(1, holder.tag, 1, 15, 100));
+      holder.parts[0].gaps = {0, 1 + int'($urandom % 150), PORT_HOLD};
+      holder.parts.push_back(listed_sparse(1, holder.tag, 1, indices));
+      holder.slab = 1'b0;
+      hold_plan(holder);
+      plans.push_back(holder);
+      push_part(holder.parts[0]);
+      for (int i = 0; (i < 2000) && !((port_parts[1].size() > 0) && (port_parts[1][0] == holder.parts[0]) &&
+                                       (port_beat[1] >= 2)); i++) begin
+        @(posedge core_clk);
+      end
+
+      for (int i = 0; i < waiting; i++) begin
+        plan = new_plan(base + 14'(4 * (i + 1)), 3);
+        indices = {i % ELEMENTS};
+        plan.parts.push_back(listed_sparse(i % 3 == 0 ? 0 : i % 3 + 1, plan.tag, 2, indices));
+        indices = {};
+        for (int entry = 0; entry < 14; entry++) begin
+          indices.push_back((i + 9 * (entry + 1)) % ELEMENTS);
+        end
+        plan.parts.push_back(listed_sparse(2, plan.tag, 2, indices));
+        indices = {};
+        plan.parts.push_back(listed_sparse(3, plan.tag, 2, indices));
+        plan.slab = 1'b0;
+        hold_plan(plan);
+        plans.push_back(plan);
+        blocks.push_back(plan);
+        push_part(plan.parts[0]);
+      end
+      for (int i = 0; (i < 3000) && (blocks[$].parts[0].first_taken < 0); i++) begin
+        @(posedge core_clk);
+      end
+      wait_cycles(50);
+      write_threshold(0);
+
+      // A lookup of the slice after the write
+      plan = new_plan(base + 14'(4 * (waiting + 1)), 2);
+      indices = {};
+      plan.parts.push_back(listed_sparse(3, plan.tag, 1, indices));
+      plan.parts.push_back(listed_sparse(3, plan.tag, 1, indices));
+      plan.slab = 1'b0;
+      hold_plan(plan);
+      plans.push_back(plan);
+      push_part(plan.parts[0]);
+      for (int i = 0; (i < 3000) && (plan.parts[0].first_taken < 0); i++) begin
+        @(posedge core_clk);
+      end
+      wait_cycles(30);
+
+      resume_port(1);
+      wait_ports(5000, "blocks waiting at the crossbar across a threshold write");
+      foreach (blocks[i]) begin
+        push_part(blocks[i].parts[1]);
+      end
+      wait_ports(5000, "second contributions at T = 15");
+      wait_cycles(100);
+      read_counter(slice_register(REG_CONVERSIONS, slice), conversions);
+      if (conversions != 0) begin
+        fail($sformatf("CONVERSIONS%0d reads %0d with list blocks of 15 entries opened at T = 15 (round %0d)",
+                       slice, conversions, round));
+      end
+    endtask
+
+    task automatic threshold_slots();
+      block_plan plans[$];
+
+      for (int slice = 0; slice < SLICES; slice++) begin
+        plans = {};
+        threshold_slots_round(slice, 0, 21, plans);
+        threshold_slots_round(slice, 1, 7, plans);
+        foreach (plans[i]) begin
+          for (int part = 1; part < plans[i].parts.size(); part++) begin
+            if (plans[i].parts[part].first_taken < 0) begin
+              push_part(plans[i].parts[part]);
+            end
+          end
+        end
+        wait_idle(30000, $sformatf("blocks in every slot of slice %0d", slice));
+      end
+      write_threshold(THRESHOLD_RESET);
+      check_registers();
+    endtask
+
     // RUN SELECTION
     task automatic run_test();
       case (test_name)
@@ -3479,10 +3579,12 @@ module reduce_tb;
           test_threshold_lookup();
         end
         "tables": begin
-          watchdog_ns = 150000.0;
+          watchdog_ns = 250000.0;
           start_engine(100.0);
           test_dispatch();
           test_frontend();
+          restart_engine();
+          threshold_slots();
         end
         "fp": begin
           watchdog_ns = 100000.0;
