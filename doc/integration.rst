@@ -49,17 +49,18 @@ folder. The grades differ in these respects:
 - Insertion delays are shorter. At SS the mean arrival at the registers
   behind a partition's clock pin is 191 ps in the slice and 182 ps in the
   front end (240 and 254 ps in the 1.0 GHz grade).
-- The engine draws 194.3 mW on the dense workload at 909 ps, against
-  190.9 mW at 1.0 GHz, well inside the 278 mW budget. Its static IR drop
+- The engine draws 194.8 mW on the dense workload at 909 ps, against
+  190.6 mW at 1.0 GHz, well inside the 278 mW budget. Its static IR drop
   at the top is 1.41% (1.39% at 1.0 GHz).
-- Setup at SS is +20.7 ps in the slice, +30.6 ps in the front end and
-  +19.9 ps at the top, and flat timing across the levels reads +13.9 ps.
-  Hold at FF is +5.0, +8.2 and +8.0 ps, and +7.1 ps flat, as thin as in
+- Setup at SS is +24.0 ps in the slice, +23.2 ps in the front end and
+  +26.4 ps at the top, and flat timing across the levels reads +25.3 ps.
+  Hold at FF is +7.4, +8.0 and +10.7 ps, and +10.1 ps flat, as thin as in
   the 1.0 GHz grade (Weak points). Figures are from the release run of
-  116da3e (run record "Release 1.3").
-- The 1.1 GHz grade's slice and front end are signed off. Its top, and
-  both saturating levels, fail sign-off only on a fault of the locked
-  testbench (README, Status).
+  bad67d9 (run record "Release 1.4").
+- Both grades are signed off at every level in both revisions. The 1.1 GHz
+  top holds 597 hold buffers, over the release bound of 575, and drives
+  ``scan_en`` with 315.7 ps of slew, over the project's 256 ps (README,
+  Status).
 
 ``make check-pins GRADE=fast`` holds every pin of the 1.1 GHz grade's
 slice, front end and top to the 1.0 GHz grade's layout, layer and corners
@@ -334,6 +335,27 @@ The merged GDS holds the SRAMs as empty cells under the kit's macro names
 kit has no layout for them. The chip fills those cells with its own SRAM
 layouts.
 
+Changes from release 1.3
+------------------------
+
+Release 1.4 changes the engine's behaviour at its ports in three cases,
+each inside the capacity contract, and leaves the pins, outline, clocks,
+modes and port budgets of both grades as they were. Every level is laid
+out again from the changed RTL.
+
+- More than 16 finished results while egress is held: every result leaves
+  whole under its own tag. Before, a block could be sent under another
+  block's tag, and blocks could go unanswered.
+- A seventh slab block in a slice while the drain holds a converted list
+  block behind a full encoder: the block takes the last free slab, and
+  ``SLAB_WAITSi`` stays 0. Before, it waited with the slice's crossbar
+  grant held until egress moved.
+- A ``THRESHOLD`` write between a block's first lookup and its first beat
+  at the slice: the block keeps the T of its first lookup. Before, it took
+  the new value, and could hang the slice.
+- The partitions' netlists, Liberty models, SPEF and GDS are new. The
+  front end holds 768 more registers for the per-slot T.
+
 Changes from release 1.1
 ------------------------
 
@@ -441,41 +463,43 @@ Each weak point below comes with the check that chip integration should make.
   under them is in no SPEF. Chip integration should extract the engine with
   the slices' wiring in place and time the coupling on those buses with an
   SI-aware timer, at SS for setup and at FF for hold and glitches. The top's
-  worst slacks are +22.1 ps of setup at SS and +8.7 ps of hold at FF.
+  worst slacks are +12.9 ps of setup at SS and +9.8 ps of hold at FF in the
+  1.0 GHz grade (+26.4 and +10.7 ps in the 1.1 GHz grade).
 - **SRAM views are typical only.** The SRAMs are timed from typical views
   with a 10% derate at SS and FF, and their power comes from the same
   typical views, so every timing path through an SRAM, the power and the IR
   drop above are estimates. With the chip's own SRAM views, the engine should be
   timed again at both corners and its IR analysis run again.
-- **Hold buffers at the top.** 105 of the top's 25,683 cells are hold
-  buffers in release 1.2 (575 in release 1.1), under the bound of 575. Most
-  sit on the ingress inputs (46) and on the encoder buffer SRAMs' inputs
-  (36). Hold at FF is +8.7 ps at the top. The chip's SI-aware hold analysis
-  should include them.
-- **Surviving mutants.** In release 1.2.1 the testbench catches 27 of the
-  slice's 30 drawn mutants over all modules and 19 of 20 in control logic,
-  in both revisions, and the front end's control draw 19 of 20. The
-  survivors left in the slice change nothing at the engine's ports: two are
-  proved to change no output of the dispatch stage, one is a slot table
-  entry that a reset leaves stale but the next opening beat rewrites before
-  any read, and one moves a finishing conversion by a few cycles (mutants
-  record). The chip's own tests should include a ring read cut by a core
-  reset and a reset in the middle of traffic.
+- **Hold buffers at the top.** 155 of the top's cells are hold buffers in
+  the 1.0 GHz grade, under the bound of 575, and 597 in the 1.1 GHz grade,
+  over it (open). The chip's SI-aware hold analysis should include them.
+- **Surviving mutants.** In the release runs the testbench catches 27 of
+  the slice's 30 drawn mutants over all modules and 19 of 20 in control
+  logic, in both revisions, 30 and 19 of 20 in the front end and 27 and 19
+  of 20 at the top. The survivors left in the slice change nothing at the
+  engine's ports: two are proved to change no output of the dispatch stage,
+  one is a slot table entry that a reset leaves stale but the next opening
+  beat rewrites before any read, and one moves a finishing conversion by a
+  few cycles. The front end's and the top's survivors sit in the per-slot T
+  and are caught by a later testbench run (mutants record). The chip's own
+  tests should include a ring read cut by a core reset and a reset in the
+  middle of traffic.
 - **Drive of** ``scan_en``. The top's ``scan_en`` tree is built after
   placement and reaches its slowest pin, an encoder input register in the
-  middle channel, with 240.1 ps of slew at SS against the 320 ps limit (25%
-  under it; 278.3 ps in release 1.1), from the port buffer that the pin
-  drives. The chip must drive the ``scan_en`` pin at least as strongly as the
+  middle channel, with 217.5 ps of slew at SS in the 1.0 GHz grade and
+  315.7 ps in the 1.1 GHz grade, against the 320 ps limit, from the port
+  buffer that the pin drives. The chip must drive the ``scan_en`` pin at least as strongly as the
   port budget's ``BUFx4_ASAP7_75t_L``.
 - **Front end's setup margin.** The front end's worst setup slack at SS is
-  +17.6 ps in release 1.2 (+3.9 ps in release 1.1). The chip's ingress
-  wiring should keep within the 450 ps input budget at SS.
+  +26.8 ps in the 1.0 GHz grade and +23.2 ps in the 1.1 GHz grade. The
+  chip's ingress wiring should keep within the input budget at SS.
 - **Thin hold margins.** Hold repair now keeps 5 ps above the constraints
   in the partitions instead of 15, and 12 ps at the top's failing ends, so
-  the sign-off hold slacks at FF are +4.2 ps in the slice, +6.9 ps in the
-  front end and +8.7 ps at the top (release 1.1: +14.6, +11.8 and +12.5).
-  The margins are derived in the specification (Timing budgets), and flat
-  timing of the hierarchy reads +7.3 ps at FF. The chip's SI-aware hold
+  the sign-off hold slacks at FF are +6.0 ps in the slice, +8.0 ps in the
+  front end and +9.8 ps at the top in the 1.0 GHz grade (+7.4, +8.0 and
+  +10.7 ps in the 1.1 GHz grade). The margins are derived in the
+  specification (Timing budgets), and flat timing of the hierarchy reads
+  +8.0 ps at FF (+10.1 ps in the 1.1 GHz grade). The chip's SI-aware hold
   analysis has correspondingly less room.
 - **Clock gates.** The SRAM and register gates of release 1.2 (Clock gates
   above) are timed at SS and FF in both modes. The testbench was not

@@ -545,6 +545,12 @@ slice     2,744.8    2,528.1     5,272.9   129.114 x 85.05 = 10,981.1 48.0%  48%
 front end 3,549.7    750.1       4,299.8   45.198 x 183.06 = 8,273.9  52.0%  52%
 ========= ========== =========== ========= ========================== ====== ======
 
+The per-slot thresholds of release 1.4 raise the front end's synthesized
+cell area to 3,922.8 um2 (1.0 GHz grade). Its outline is kept, so it
+starts at 56.5%, above the 52% target. A core of 910 sites (49.14 um) would
+bring it back to 52%, with a die 3.94 um wider and the top's west column
+drawn again around it.
+
 The macro areas are the outlines of the six slice macros and the two front
 end macros. The synthesis reports give their Liberty areas instead (2,476.7
 and 731.0 um2), which are not used here.

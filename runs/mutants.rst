@@ -205,3 +205,52 @@ reopens. A copy of each change passed every run.
 
 Survivors 2 and 16 stay with their proofs (``make dispatch-proofs``) and
 inside the bar's allowance.
+
+Release 1.4
+-----------
+
+The release runs of bad67d9 drew from the mended RTL and ran the
+testbench with the port fault tests in its slab and random runs:
+
+============================= ================= =================
+Level and draw                bad67d9, 1.0 GHz  bad67d9, 1.1 GHz
+============================= ================= =================
+``reduce_slice``, all         27 of 30          27 of 30
+``reduce_slice``, control     19 of 20          19 of 20
+``reduce_slice_sat``, all     27 of 30          27 of 30
+``reduce_slice_sat``, control 19 of 20          19 of 20
+``reduce_frontend``, all      30 of 30          30 of 30
+``reduce_frontend``, control  19 of 20          19 of 20
+``reduce_top``, all           27 of 30          27 of 30
+``reduce_top``, control       19 of 20          19 of 20
+============================= ================= =================
+
+The slice's survivors are those of release 1.3 (2, 16 and 24 of the all
+draw, 96 of the control draw), with their proofs and the dispatch unit
+test's broken copies above. Two new survivors sit in the front end's
+per-slot T, and both act only while a block's first beat waits at the
+crossbar:
+
+- Front end 95 (control) makes the write condition of one slot's T in
+  slice 0 true on every allocation in the slice, so that slot takes the
+  current T at each later lookup.
+- Top 4 (all) clears bit 3 of slot 21's T in slice 3 whenever the slice's
+  counts are clocked and the slot is not written.
+
+A first better test (8b52273, a5d0af6) opened another block and looked
+the waiting block up again behind the ``THRESHOLD`` write. Copies of the
+directory that rewrite every slot's T failed it, but front end 95 still
+survived ``signoff run --only bench,mutants``, since the test's block
+lands in one slot only. The tables run now goes on with two rounds in
+each slice in which one block holds the crossbar grant while 21 and then
+7 blocks are looked up at T = 15, T = 0 is written, one more block is
+looked up, and the waiting blocks get 15 entries each (7a59bb1). The
+sign-off's own mutant benches, built with that testbench, fail with front
+end 95 (CONVERSIONS0 reads 1) and top 4 (CONVERSIONS3 reads 1) and pass
+without a mutant. With that testbench, ``signoff run
+signoff/reduce_frontend.toml --only bench,mutants`` on the 1.0 GHz grade's
+front end caught 30 of 30 and 20 of 20. CI on a clean clone of 106692a,
+which holds that testbench, ran the mutants check at the three levels: top
+28 of 30 and 19 of 20 (survivors 0, 10 and 108, as in release 1.3), front
+end 30 of 30 and 20 of 20, slice 27 of 30 and 19 of 20. The release runs ran the testbench of bad67d9,
+so the table above gives their counts.

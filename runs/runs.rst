@@ -131,6 +131,17 @@ release 1.3, first try       a616e48 sign-off        +20.4   0      +4.2   2    
 release 1.3, 1.1 GHz         116da3e sign-off        +19.9   0      +4.7   11        0     -                 release 1.3, 2 PASS, 3 FAIL
 release 1.3, 1.0 GHz         116da3e sign-off        +17.6   0      +4.2   2         0     -                 release 1.3, 5 PASS
 CI on a clean clone          b31c923 CI              -       -      -      -         -     -                 21 passed, 0 failed
+port fault runs, before      d3c12bb simulation      -       -      -      -         -     -                 release 1.4, 3 fail
+port fault runs, after       c1764f4 simulation      -       -      -      -         -     -                 release 1.4, all pass
+1.0 GHz layouts, mended RTL  623ba4d GDS             +11.0   0      +5.1   3         0     -                 release 1.4
+1.1 GHz layouts, mended RTL  623ba4d GDS             +27.9   0      +5.1   10        0     -                 release 1.4
+record, first try            de2314e sign-off        -       -      -      -         -     -                 release 1.4, 14 runs
+record, --only, both grades  c1764f4 sign-off        +11.9   0      +5.6   -         -     -                 release 1.4, PARTIAL
+release 1.4, first try       15080bd sign-off        +11.9   0      +6.0   0         0     -                 release 1.4, stopped
+CI on a clean clone          da4f2d3 CI              -       -      -      -         -     -                 21 passed, 0 failed
+release 1.4, 1.0 GHz         bad67d9 sign-off        +11.9   0      +5.6   3         0     -                 release 1.4, 5 PASS
+release 1.4, 1.1 GHz         bad67d9 sign-off        +23.2   0      +7.4   10        0     -                 release 1.4, 5 PASS
+CI on a clean clone          106692a CI              -       -      -      -         -     -                 21 passed, 0 failed
 ============================ ======= =============== ======= ====== ====== ========= ===== ================= ===================
 
 The trial placement rows name the commit whose flow scripts produced them.
@@ -205,3 +216,18 @@ front end and top laid out again from 116da3e, with the top's flow report.
 The two release 1.3 rows ran one after the other on clean checkouts of
 116da3e and give the worst level's figures; the 1.1 GHz grade's three
 failing levels failed only on the testbench fault.
+
+The release 1.4 rows before the release ran from the working build. The
+port fault rows are the three new tests on the RTL before the mends and
+after them (seeds 1 to 40 at both periods). The layout rows give the
+worst level's flow report and the top's overflow. The first ``--record``
+run of de2314e stopped when the slice's design check found 14 bench runs
+(at most 12), and the three tests were folded into two runs (c1764f4). A
+run with both ``--release`` and ``--record`` was refused by the command.
+The ``--record`` rows ran with ``--only`` on both grades' layouts, and
+their figures were committed in 15080bd, da4f2d3 and bad67d9. The first
+release run of 15080bd passed the slice and failed the front end's record
+check on the cell area, which the ``--only`` set had left out, and was
+stopped. The two release 1.4 rows ran on clean checkouts of bad67d9, the
+1.1 GHz grade's starting while the 1.0 GHz grade's last sign-off and
+project checks ran.
