@@ -82,7 +82,9 @@ bad67d9, one after the other:
 | Global route overflow before detailed routing | none | top 3 tracks, slice and front end 0 | top 10, slice 2, front end 0 |
 | Sign-off with the release bars | SIGNOFF PASS | 5 of 5 levels | 5 of 5 levels |
 
-Figures are from the release runs of bad67d9: the sign-off command's at
+The commits after bad67d9 change only the testbench (8b52273, a5d0af6,
+7a59bb1) and the records, so the RTL, flow and layouts are the released
+ones. Figures are from the release runs of bad67d9: the sign-off command's at
 each level and the project's own checks (`make hold-buffers`, `make
 clock-figures`, flat timing, SLVT, pin and scan checks). The recorded
 figures in `runs/signoff.csv` come from `--record` runs on the same layouts
