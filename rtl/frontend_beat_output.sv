@@ -15,9 +15,9 @@ module frontend_beat_output
   input  logic [PORTS-1:0]          held_dense,
   input  logic [PORTS-1:0]          held_first,
   input  logic [PORTS-1:0][1:0]     held_count,
+  input  logic [PORTS-1:0][5:0]     held_threshold,
 
   input  logic [SLOTS-1:0][3:0]     slot_expected,
-  input  logic [SLOTS-1:0][5:0]     slot_threshold,
 
   // BEAT OUTPUT
   output logic                      beat_valid,
@@ -41,6 +41,7 @@ module frontend_beat_output
   logic                  dense;
   logic                  first;
   logic [1:0]            count;
+  logic [5:0]            threshold;
   logic [SLOTS-1:0][3:0] last_beats;     // contributions whose last beat has passed
   logic [SLOTS-1:0]      opened;
   logic [SLOTS-1:0]      at_expected;
@@ -56,12 +57,14 @@ module frontend_beat_output
     dense = 1'b0;
     first = 1'b0;
     count = '0;
+    threshold = '0;
     for (int port = 0; port < PORTS; port++) begin
       data = data | (held_data[port] & {64{sent_port[port]}});
       tag = tag | (held_tag[port] & {14{sent_port[port]}});
       dense = dense | (held_dense[port] & sent_port[port]);
       first = first | (held_first[port] & sent_port[port]);
       count = count | (held_count[port] & {2{sent_port[port]}});
+      threshold = threshold | (held_threshold[port] & {6{sent_port[port]}});
     end
   end
 
@@ -123,7 +126,7 @@ module frontend_beat_output
     beat_count <= count;
     beat_open <= valid && opening;
     beat_final <= valid && finishing;
-    beat_threshold <= slot_threshold[sent_slot];
+    beat_threshold <= threshold;
   end
 
 endmodule

@@ -15,6 +15,7 @@ module frontend_crossbar
   input  logic [PORTS-1:0][13:0]    head_tag,
   input  logic [PORTS-1:0][1:0]     head_slice,
   input  logic [PORTS-1:0][4:0]     head_slot,
+  input  logic [PORTS-1:0][5:0]     head_threshold,
   input  logic [PORTS-1:0]          head_dense,
   input  logic [PORTS-1:0]          head_first,
   input  logic [PORTS-1:0]          head_last,
@@ -27,6 +28,7 @@ module frontend_crossbar
   output logic [PORTS-1:0]          held_dense,
   output logic [PORTS-1:0]          held_first,
   output logic [PORTS-1:0][1:0]     held_count,
+  output logic [PORTS-1:0][5:0]     held_threshold,
   output logic [SLICES-1:0][PORTS-1:0] sent_port,
   output logic [SLICES-1:0][4:0]    sent_slot,
   output logic [SLICES-1:0]         sent_last,
@@ -118,6 +120,7 @@ module frontend_crossbar
     held_dense <= head_dense;
     held_first <= head_first;
     held_count <= head_count;
+    held_threshold <= head_threshold;
   end
 
   // POPS

@@ -23,12 +23,12 @@ module frontend_directory
   output logic [PORTS-1:0]                  result_valid,
   output logic                              result_success,
   output logic [4:0]                        result_slot,
+  output logic [5:0]                        result_threshold,
 
   // SLOTS
   input  logic [SLICES-1:0]                 release_valid,
   input  logic [SLICES-1:0][4:0]            release_slot,
   output logic [SLICES-1:0][SLOTS-1:0][3:0] slot_expected,
-  output logic [SLICES-1:0][SLOTS-1:0][5:0] slot_threshold,
 
   // STATISTICS
   output logic                              set_waiting,
@@ -36,11 +36,12 @@ module frontend_directory
   output logic                              contribution_counted
 );
 
-  // A way is {valid, tag[13:8], slot, spare}. The five spare bits are written
-  // as zero and never read.
-  localparam int WAY_VALID = 16;
-  localparam int WAY_TAG_LSB = 10;
-  localparam int WAY_SLOT_LSB = 5;
+  // A way is {tag[13:8], slot, mark}. The mark is the block's T inverted, so
+  // it reads zero only for an empty way, since T never exceeds 32.
+  localparam int WAY_TAG_MSB = 16;
+  localparam int WAY_TAG_LSB = 11;
+  localparam int WAY_SLOT_LSB = 6;
+  localparam int WAY_MARK_MSB = 5;
 
   logic                      sweeping;
   logic [SET_BITS-1:0]       sweep_row;
@@ -82,6 +83,7 @@ module frontend_directory
   logic [1:0]                inflight_way;
   logic                      inflight_open;      // allocate, else close
   logic [4:0]                inflight_slot;
+  logic [5:0]                inflight_threshold;
   logic [2*WAY_BITS-1:0]     inflight_word;
 
   logic [2*WAY_BITS-1:0]     word [2];
@@ -89,6 +91,7 @@ module frontend_directory
   logic [DIRECTORY_WAYS-1:0] bypass;
   logic [DIRECTORY_WAYS-1:0] way_valid;
   logic [DIRECTORY_WAYS-1:0][4:0] way_slot;
+  logic [DIRECTORY_WAYS-1:0][5:0] way_threshold;
   logic [DIRECTORY_WAYS-1:0] hit;
   logic [DIRECTORY_WAYS-1:0] way_closing;
   logic [DIRECTORY_WAYS-1:0] free_way;
@@ -97,6 +100,7 @@ module frontend_directory
   logic                      hit_any;
   logic                      closing;
   logic [4:0]                hit_slot;
+  logic [5:0]                hit_threshold;
   logic                      set_full;
   logic [4:0]                allocate_slot;
   logic                      slot_available;
@@ -117,7 +121,6 @@ module frontend_directory
 
   logic [SLICES-1:0][SLOTS-1:0]      last_lookup; // the next lookup closes the entry
   logic [SLICES-1:0][SLOTS-1:0][3:0] expected;
-  logic [SLICES-1:0][SLOTS-1:0][5:0] thresholds;
 
   logic [SLICES-1:0][4:0]    free_slot;
   logic [SLICES-1:0]         free_available;
@@ -219,8 +222,8 @@ module frontend_directory
 
   always_comb begin
     for (int index = 0; index < DIRECTORY_WAYS; index++) begin
-      read_hit[index] = read_way[index][WAY_VALID]
-                        && read_way[index][WAY_VALID-1:WAY_TAG_LSB] == read_tag[13:8];
+      read_hit[index] = read_way[index][WAY_MARK_MSB:0] != '0
+                        && read_way[index][WAY_TAG_MSB:WAY_TAG_LSB] == read_tag[13:8];
       read_closing[index] = last_lookup[read_tag[SLICE_BITS-1:0]]
                                        [read_way[index][WAY_TAG_LSB-1:WAY_SLOT_LSB]];
     end
@@ -258,9 +261,10 @@ module frontend_directory
   always_comb begin
     for (int index = 0; index < DIRECTORY_WAYS; index++) begin
       bypass[index] = compare_behind && inflight_valid && inflight_way == 2'(index);
-      way_valid[index] = bypass[index] ? inflight_open : way[index][WAY_VALID];
+      way_valid[index] = bypass[index] ? inflight_open : way[index][WAY_MARK_MSB:0] != '0;
       hit[index] = bypass[index] ? inflight_open && compare_same_tag : compare_hit[index];
       way_slot[index] = bypass[index] ? inflight_slot : way[index][WAY_TAG_LSB-1:WAY_SLOT_LSB];
+      way_threshold[index] = bypass[index] ? inflight_threshold : ~way[index][WAY_MARK_MSB:0];
       way_closing[index] = (counted && counted_slice == slice && counted_slot == way_slot[index])
                            ? counted_last : compare_closing[index];
     end
@@ -268,8 +272,11 @@ module frontend_directory
 
   always_comb begin
     hit_slot = '0;
-    for (int index = 0; index < DIRECTORY_WAYS; index++)
+    hit_threshold = '0;
+    for (int index = 0; index < DIRECTORY_WAYS; index++) begin
       hit_slot = hit_slot | (way_slot[index] & {5{hit[index]}});
+      hit_threshold = hit_threshold | (way_threshold[index] & {6{hit[index]}});
+    end
   end
 
   assign hit_any = hit != '0;
@@ -288,6 +295,7 @@ module frontend_directory
 
   assign result_success = hit_any || allocate;
   assign result_slot = hit_any ? hit_slot : allocate_slot;
+  assign result_threshold = hit_any ? hit_threshold : threshold;
 
   always_comb begin
     for (int port = 0; port < PORTS; port++)
@@ -305,7 +313,7 @@ module frontend_directory
       target_index = target_index | (2'(index) & {2{target_way[index]}});
   end
 
-  assign new_way = close ? '0 : {1'b1, compare_tag[13:8], allocate_slot, 5'b0};
+  assign new_way = close ? '0 : {compare_tag[13:8], allocate_slot, ~threshold};
 
   always_comb begin
     new_word = word[target_index[1]];
@@ -324,6 +332,7 @@ module frontend_directory
     inflight_way <= target_index;
     inflight_open <= !close;
     inflight_slot <= allocate_slot;
+    inflight_threshold <= threshold;
     inflight_word <= new_word;
   end
 
@@ -352,7 +361,6 @@ module frontend_directory
     logic [SLOTS-1:0][3:0] slice_remaining;     // lookups still to come
     logic [SLOTS-1:0]      slice_last_lookup;
     logic [SLOTS-1:0][3:0] slice_expected;
-    logic [SLOTS-1:0][5:0] slice_threshold;  // T at the block's first lookup
 
     clock_gate u_gate (
       .clk         (clk),
@@ -368,7 +376,6 @@ module frontend_directory
             slice_remaining[slot] <= compare_expected;
             slice_last_lookup[slot] <= compare_expected == 4'd1;
             slice_expected[slot] <= compare_expected;
-            slice_threshold[slot] <= threshold;
           end else begin
             slice_remaining[slot] <= slice_remaining[slot] - 1'b1;
             slice_last_lookup[slot] <= slice_remaining[slot] == 4'd2;
@@ -379,11 +386,9 @@ module frontend_directory
 
     assign last_lookup[target] = slice_last_lookup;
     assign expected[target] = slice_expected;
-    assign thresholds[target] = slice_threshold;
   end
 
   assign slot_expected = expected;
-  assign slot_threshold = thresholds;
 
   // FREE SLOTS
   for (genvar index = 0; index < SLICES; index++) begin : g_free_slots

@@ -24,6 +24,7 @@ module frontend_port
   input  logic        result_valid,
   input  logic        result_success,
   input  logic [4:0]  result_slot,
+  input  logic [5:0]  result_threshold,
 
   // HEAD BEAT
   output logic        head_go,         // head beat may cross, its slot is known
@@ -31,6 +32,7 @@ module frontend_port
   output logic [13:0] head_tag,
   output logic [1:0]  head_slice,
   output logic [4:0]  head_slot,
+  output logic [5:0]  head_threshold,  // T of the block, valid with head_first
   output logic        head_dense,
   output logic        head_first,
   output logic        head_last,
@@ -89,6 +91,8 @@ module frontend_port
   logic [13:0]             contribution_tag [PORT_QUEUE_BEATS];
   logic [3:0]              contribution_expected [PORT_QUEUE_BEATS];
   logic [4:0]              contribution_slot [PORT_QUEUE_BEATS];
+  logic [5:0]              contribution_threshold [PORT_QUEUE_BEATS];
+  logic [POINTER_BITS-1:0] found_entry;
   logic                    slot_clk;
 
   // PORT REGISTERS
@@ -136,14 +140,19 @@ module frontend_port
   for (genvar entry = 0; entry < PORT_QUEUE_BEATS; entry++) begin : g_entry
     logic        beat_clk;
     logic        contribution_clk;
+    logic        lower_clk;
+    logic        opening;
     logic [63:0] data;
     logic [13:0] tag;
     logic        dense;
     logic        first;
     logic        last;
     logic [1:0]  entries;
-    logic [13:0] opening_tag;
+    logic [13:6] opening_upper;
+    logic [5:0]  opening_lower;   // tag bits, then T once found
     logic [3:0]  opening_expected;
+
+    assign opening = keep && beat_first && push_pointer[POINTER_BITS-1:0] == POINTER_BITS'(entry);
 
     clock_gate u_beat_gate (
       .clk         (clk),
@@ -163,15 +172,27 @@ module frontend_port
 
     clock_gate u_contribution_gate (
       .clk         (clk),
-      .enable      (keep && beat_first && push_pointer[POINTER_BITS-1:0] == POINTER_BITS'(entry)),
+      .enable      (opening),
       .test_enable (scan_en),
       .gated_clk   (contribution_clk)
     );
 
     always_ff @(posedge contribution_clk) begin
-      opening_tag <= beat_header[HDR_TAG_MSB:HDR_TAG_LSB];
+      opening_upper <= beat_header[HDR_TAG_MSB:HDR_TAG_LSB+6];
       opening_expected <= beat_header[HDR_EXPECTED_MSB:HDR_EXPECTED_LSB];
     end
+
+    // The found lookup writes the block's T over the lower tag bits, which are
+    // not read again. An entry is never pushed and found in the same cycle.
+    clock_gate u_lower_gate (
+      .clk         (clk),
+      .enable      (opening || (found && found_entry == POINTER_BITS'(entry))),
+      .test_enable (scan_en),
+      .gated_clk   (lower_clk)
+    );
+
+    always_ff @(posedge lower_clk)
+      opening_lower <= opening ? beat_header[HDR_TAG_LSB+5:HDR_TAG_LSB] : result_threshold;
 
     assign queue_data[entry] = data;
     assign queue_tag[entry] = tag;
@@ -179,8 +200,9 @@ module frontend_port
     assign queue_first[entry] = first;
     assign queue_last[entry] = last;
     assign queue_count[entry] = entries;
-    assign contribution_tag[entry] = opening_tag;
+    assign contribution_tag[entry] = {opening_upper, opening_lower};
     assign contribution_expected[entry] = opening_expected;
+    assign contribution_threshold[entry] = opening_lower;
   end
 
   // QUEUE POINTERS
@@ -238,6 +260,7 @@ module frontend_port
       current_slot <= contribution_slot[pop_pointer[POINTER_BITS-1:0]];
   end
 
+  assign found_entry = lookup_pointer[POINTER_BITS-1:0];
   assign lookup_tag = contribution_tag[lookup_pointer[POINTER_BITS-1:0]];
   assign lookup_expected = contribution_expected[lookup_pointer[POINTER_BITS-1:0]];
 
@@ -300,6 +323,7 @@ module frontend_port
   assign head_last = queue_last[read_pointer];
   assign head_count = queue_count[read_pointer];
   assign head_slot = head_first ? contribution_slot[pop_pointer[POINTER_BITS-1:0]] : current_slot;
+  assign head_threshold = contribution_threshold[pop_pointer[POINTER_BITS-1:0]];
   assign head_go = head_present && (!head_first || slot_known);
 
 endmodule

@@ -123,6 +123,7 @@ module reduce_frontend
   logic [PORTS-1:0]                  result_valid;
   logic                              result_success;
   logic [4:0]                        result_slot;
+  logic [5:0]                        result_threshold;
   logic                              sweep_done;
 
   logic [PORTS-1:0]                  head_go;
@@ -130,6 +131,7 @@ module reduce_frontend
   logic [PORTS-1:0][13:0]            head_tag;
   logic [PORTS-1:0][1:0]             head_slice;
   logic [PORTS-1:0][4:0]             head_slot;
+  logic [PORTS-1:0][5:0]             head_threshold;
   logic [PORTS-1:0]                  head_dense;
   logic [PORTS-1:0]                  head_first;
   logic [PORTS-1:0]                  head_last;
@@ -141,11 +143,11 @@ module reduce_frontend
   logic [PORTS-1:0]                  held_dense;
   logic [PORTS-1:0]                  held_first;
   logic [PORTS-1:0][1:0]             held_count;
+  logic [PORTS-1:0][5:0]             held_threshold;
   logic [SLICES-1:0][PORTS-1:0]      sent_port;
   logic [SLICES-1:0][4:0]            sent_slot;
   logic [SLICES-1:0]                 sent_last;
   logic [SLICES-1:0][SLOTS-1:0][3:0] slot_expected;
-  logic [SLICES-1:0][SLOTS-1:0][5:0] slot_threshold;
 
   logic [SLICES-1:0]                 beat_valid;
   logic [SLICES-1:0][63:0]           beat_data;
@@ -193,32 +195,34 @@ module reduce_frontend
   // PORTS
   for (genvar port = 0; port < PORTS; port++) begin : g_port
     frontend_port u_port (
-      .clk             (core_clk),
-      .rst_n           (rst_n),
-      .scan_en         (scan_en),
-      .sweep_done      (sweep_done),
-      .ready_enable    (ready_enable[port]),
-      .ingress_valid   (ingress_valid[port]),
-      .ingress_data    (ingress_data[port]),
-      .ingress_header  (ingress_header[port]),
-      .ingress_ready   (ingress_ready[port]),
-      .lookup_request  (lookup_request[port]),
-      .lookup_tag      (lookup_tag[port]),
-      .lookup_expected (lookup_expected[port]),
-      .lookup_issue    (lookup_issue[port]),
-      .result_valid    (result_valid[port]),
-      .result_success  (result_success),
-      .result_slot     (result_slot),
-      .head_go         (head_go[port]),
-      .head_data       (head_data[port]),
-      .head_tag        (head_tag[port]),
-      .head_slice      (head_slice[port]),
-      .head_slot       (head_slot[port]),
-      .head_dense      (head_dense[port]),
-      .head_first      (head_first[port]),
-      .head_last       (head_last[port]),
-      .head_count      (head_count[port]),
-      .pop             (pop[port])
+      .clk              (core_clk),
+      .rst_n            (rst_n),
+      .scan_en          (scan_en),
+      .sweep_done       (sweep_done),
+      .ready_enable     (ready_enable[port]),
+      .ingress_valid    (ingress_valid[port]),
+      .ingress_data     (ingress_data[port]),
+      .ingress_header   (ingress_header[port]),
+      .ingress_ready    (ingress_ready[port]),
+      .lookup_request   (lookup_request[port]),
+      .lookup_tag       (lookup_tag[port]),
+      .lookup_expected  (lookup_expected[port]),
+      .lookup_issue     (lookup_issue[port]),
+      .result_valid     (result_valid[port]),
+      .result_success   (result_success),
+      .result_slot      (result_slot),
+      .result_threshold (result_threshold),
+      .head_go          (head_go[port]),
+      .head_data        (head_data[port]),
+      .head_tag         (head_tag[port]),
+      .head_slice       (head_slice[port]),
+      .head_slot        (head_slot[port]),
+      .head_threshold   (head_threshold[port]),
+      .head_dense       (head_dense[port]),
+      .head_first       (head_first[port]),
+      .head_last        (head_last[port]),
+      .head_count       (head_count[port]),
+      .pop              (pop[port])
     );
   end
 
@@ -248,10 +252,10 @@ module reduce_frontend
     .result_valid         (result_valid),
     .result_success       (result_success),
     .result_slot          (result_slot),
+    .result_threshold     (result_threshold),
     .release_valid        (release_valid),
     .release_slot         (release_slot),
     .slot_expected        (slot_expected),
-    .slot_threshold       (slot_threshold),
     .set_waiting          (set_waiting),
     .slot_waiting         (slot_waiting),
     .contribution_counted (contribution_counted)
@@ -259,27 +263,29 @@ module reduce_frontend
 
   // CROSSBAR
   frontend_crossbar u_crossbar (
-    .clk        (core_clk),
-    .rst_n      (rst_n),
-    .head_go    (head_go),
-    .head_data  (head_data),
-    .head_tag   (head_tag),
-    .head_slice (head_slice),
-    .head_slot  (head_slot),
-    .head_dense (head_dense),
-    .head_first (head_first),
-    .head_last  (head_last),
-    .head_count (head_count),
-    .pop        (pop),
-    .held_data  (held_data),
-    .held_tag   (held_tag),
-    .held_dense (held_dense),
-    .held_first (held_first),
-    .held_count (held_count),
-    .sent_port  (sent_port),
-    .sent_slot  (sent_slot),
-    .sent_last  (sent_last),
-    .credit     (credit)
+    .clk            (core_clk),
+    .rst_n          (rst_n),
+    .head_go        (head_go),
+    .head_data      (head_data),
+    .head_tag       (head_tag),
+    .head_slice     (head_slice),
+    .head_slot      (head_slot),
+    .head_threshold (head_threshold),
+    .head_dense     (head_dense),
+    .head_first     (head_first),
+    .head_last      (head_last),
+    .head_count     (head_count),
+    .pop            (pop),
+    .held_data      (held_data),
+    .held_tag       (held_tag),
+    .held_dense     (held_dense),
+    .held_first     (held_first),
+    .held_count     (held_count),
+    .held_threshold (held_threshold),
+    .sent_port      (sent_port),
+    .sent_slot      (sent_slot),
+    .sent_last      (sent_last),
+    .credit         (credit)
   );
 
   // BEAT OUTPUTS
@@ -296,8 +302,8 @@ module reduce_frontend
       .held_dense     (held_dense),
       .held_first     (held_first),
       .held_count     (held_count),
+      .held_threshold (held_threshold),
       .slot_expected  (slot_expected[slice]),
-      .slot_threshold (slot_threshold[slice]),
       .beat_valid     (beat_valid[slice]),
       .beat_data      (beat_data[slice]),
       .beat_tag       (beat_tag[slice]),
