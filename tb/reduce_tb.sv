@@ -3353,13 +3353,20 @@ module reduce_tb;
     task automatic test_threshold_lookup();
       egress_ready_percent = 100;
       for (int slice = 0; slice < SLICES - 1; slice++) begin
-        threshold_straddle(slice, 0);
+        threshold_straddle(slice, 0, slice % 2 == 1);
       end
-      threshold_straddle(SLICES - 1, SLAB_BLOCKS);
+      threshold_straddle(SLICES - 1, SLAB_BLOCKS, 1'b1);
+      for (int slice = 0; slice < SLICES; slice++) begin
+        threshold_behind(slice);
+      end
+      write_threshold(THRESHOLD_RESET);
       check_registers();
     endtask
 
-    task automatic threshold_straddle(input int slice, input int slab_blocks);
+    // With hit_first the further lookup behind the write comes from port 2, which the
+    // crossbar serves first once the holder on port 1 ends, so that contribution opens
+    // the block and must carry the T of the first lookup.
+    task automatic threshold_straddle(input int slice, input int slab_blocks, input bit hit_first);
       block_plan   plans[$];
       block_plan   plan;
       block_plan   holder;
@@ -3367,8 +3374,12 @@ module reduce_tb;
       block_plan   later;
       int          indices[$];
       int          conversions;
+      int          first_port;
+      int          further_port;
       logic [13:0] base;
 
+      first_port = hit_first ? 0 : 2;
+      further_port = hit_first ? 2 : 0;
       base = 14'(256 * (8 + 4 * slice) + slice);
       write_threshold(32);
       for (int i = 0; i < slab_blocks; i++) begin
@@ -3389,11 +3400,11 @@ module reduce_tb;
       holder.slab = 1'b0;
       looked = new_plan(base + 14'(4), 3);
       indices = {9, 60, 101};
-      looked.parts.push_back(listed_sparse(2, looked.tag, 2, indices));
+      looked.parts.push_back(listed_sparse(first_port, looked.tag, 2, indices));
       indices = {};
-      looked.parts.push_back(listed_sparse(0, looked.tag, 2, indices));
+      looked.parts.push_back(listed_sparse(further_port, looked.tag, 2, indices));
       indices = {33};
-      looked.parts.push_back(listed_sparse(2, looked.tag, 2, indices));
+      looked.parts.push_back(listed_sparse(first_port, looked.tag, 2, indices));
       looked.slab = 1'b0;
       hold_plan(holder);
       hold_plan(looked);
@@ -3449,6 +3460,83 @@ module reduce_tb;
         push_part(plans[i].parts[1]);
       end
       wait_idle(10000, $sformatf("list blocks in slice %0d across a threshold write", slice));
+    endtask
+
+    // SECOND LOOKUP IN THE NEXT CYCLE
+    // Two of three contributions of one block are taken together on ports 0 and 2 at
+    // T = 0 while the holder on port 1 keeps the slice's crossbar grant. A lookup from
+    // port 2 just before makes the issue order 0 then 2, so the lookup from port 2 hits
+    // the way that the one ahead is still writing. Port 2 crosses first and opens the
+    // block, which must take T = 0 and convert before its last contribution.
+    task automatic threshold_behind(input int slice);
+      block_plan   holder;
+      block_plan   primer;
+      block_plan   paired;
+      int          indices[$];
+      int          conversions;
+      int          conversions_before;
+      logic [13:0] base;
+
+      base = 14'(256 * (32 + slice) + slice);
+      write_threshold(32);
+      read_counter(slice_register(REG_CONVERSIONS, slice), conversions_before);
+      holder = new_plan(base, 2);
+      holder.parts.push_back(exact_sparse(1, holder.tag, 1, 20, 100));
+      holder.parts[0].gaps = {0, 1 + int'($urandom % 150), PORT_HOLD};
+      holder.parts.push_back(exact_sparse(1, holder.tag, 1, 2));
+      holder.slab = 1'b0;
+      hold_plan(holder);
+      push_part(holder.parts[0]);
+      for (int i = 0; (i < 2000) && !((port_parts[1].size() > 0) && (port_parts[1][0] == holder.parts[0]) &&
+                                       (port_beat[1] >= 2)); i++) begin
+        @(posedge core_clk);
+      end
+      write_threshold(0);
+
+      primer = new_plan(14'(256 * (32 + slice) + 32 + (slice + 1) % SLICES), 1);
+      indices = {5};
+      primer.parts.push_back(listed_sparse(2, primer.tag, 0, indices));
+      hold_plan(primer);
+      push_part(primer.parts[0]);
+      for (int i = 0; (i < 2000) && (primer.parts[0].last_taken < 0); i++) begin
+        @(posedge core_clk);
+      end
+      wait_cycles(30);
+
+      paired = new_plan(base + 14'(4), 3);
+      indices = {17};
+      paired.parts.push_back(listed_sparse(0, paired.tag, 2, indices));
+      indices = {70};
+      paired.parts.push_back(listed_sparse(2, paired.tag, 2, indices));
+      indices = {};
+      paired.parts.push_back(listed_sparse(3, paired.tag, 2, indices));
+      paired.slab = 1'b1;
+      hold_plan(paired);
+      push_part(paired.parts[0]);
+      push_part(paired.parts[1]);
+      for (int i = 0; (i < 2000) && ((paired.parts[0].first_taken < 0) || (paired.parts[1].first_taken < 0)); i++) begin
+        @(posedge core_clk);
+      end
+      if (paired.parts[0].first_taken != paired.parts[1].first_taken) begin
+        fail($sformatf("the two contributions of tag %0h were taken in cycles %0d and %0d", paired.tag,
+                       paired.parts[0].first_taken, paired.parts[1].first_taken));
+      end
+      wait_cycles(30);
+
+      resume_port(1);
+      for (int i = 0; (i < 2000) && (holder.parts[0].last_taken < 0); i++) begin
+        @(posedge core_clk);
+      end
+      wait_cycles(100);
+      read_counter(slice_register(REG_CONVERSIONS, slice), conversions);
+      if (conversions != conversions_before + 1) begin
+        fail($sformatf("CONVERSIONS%0d went from %0d to %0d with one block opened at T = 0 behind a list block",
+                       slice, conversions_before, conversions));
+      end
+
+      push_part(holder.parts[1]);
+      push_part(paired.parts[2]);
+      wait_idle(10000, $sformatf("a block of slice %0d looked up twice in a row at T = 0", slice));
     endtask
 
     // SLOT THRESHOLDS
