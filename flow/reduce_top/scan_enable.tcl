@@ -63,13 +63,22 @@ proc enable_reach {net from to name} {
   return $net
 }
 
+# A group whose leaves lie round the monitor keep-out had its node placed at
+# the keep-out's edge and wires led round it to the far side, which gave the
+# worst leaf input 261.4 ps at SS. Such a group is split further.
+proc enable_straddles {xs ys} {
+  expr {[tcl::mathfunc::max {*}$xs] > [$::keep_out xMin] && [tcl::mathfunc::min {*}$xs] < [$::keep_out xMax]
+        && [tcl::mathfunc::max {*}$ys] > [$::keep_out yMin] && [tcl::mathfunc::min {*}$ys] < [$::keep_out yMax]}
+}
+
 # Nodes are {pin x y}, each pin the input of a leaf buffer.
 proc enable_split {net from nodes name} {
   set xs [lmap node $nodes {lindex $node 1}]
   set ys [lmap node $nodes {lindex $node 2}]
   set span_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set span_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  if {[llength $nodes] <= $::enable_group && $span_x + $span_y <= $::enable_reach} {
+  if {[llength $nodes] == 1 || ([llength $nodes] <= $::enable_group && $span_x + $span_y <= $::enable_reach
+                                  && ![enable_straddles $xs $ys])} {
     set center [enable_center $nodes]
     set net [enable_reach $net $from $center ${name}_reach]
     foreach node $nodes {
@@ -127,7 +136,8 @@ while {[llength $nets]} {
 # A bin that the monitor keep-out crosses can hold pins on two sides of it,
 # and their leaf was wired round the keep-out over a slice. Such a bin is
 # split by the side of the keep-out that each pin lies on.
-set keep_out [[lindex [$block getBlockages] 0] getBBox]
+set ::keep_out [[lindex [$block getBlockages] 0] getBBox]
+set keep_out $::keep_out
 set bins [dict create]
 foreach iterm $pins {
   lassign [$iterm getAvgXY] found x y
