@@ -66,11 +66,8 @@ grt-reduce_top:
 # The top's global route is not repaired (flow/reduce_top/config.mk), so its
 # check takes the unrepaired estimate, which read -142.7 and -181.8 ps on two
 # layouts whose tree stage met setup, where the routed and repaired top met
-# setup by +11.2 ps. On the layout of the front end that keeps T in its ways
-# it read -294.3 ps, from two nets that the global route led 186 and 210 um
-# round the keep-out's south-east corner, and the detailed route met setup
-# by +1.6 ps before its repair. The bound stops a top that misses by far more.
-TOP_GRT_WNS ?= -350
+# setup by +11.2 ps. The bound stops a top that misses by far more.
+TOP_GRT_WNS ?= -250
 
 grt-check-reduce_top:
 	@python3 tools/stage_figures.py --check-grt $(TOP_GRT_WNS) $(TOP_LOGS)
