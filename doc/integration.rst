@@ -335,6 +335,19 @@ The merged GDS holds the SRAMs as empty cells under the kit's macro names
 kit has no layout for them. The chip fills those cells with its own SRAM
 layouts.
 
+Changes from release 1.4
+------------------------
+
+Release 1.5 keeps the engine's behaviour at its ports, the pins, outline,
+clocks, modes and port budgets of both grades, and the slice's layout.
+
+- The front end keeps each block's T in its directory way and in the
+  port's entry of each contribution, in place of 768 per-slot registers.
+  It holds 7,139 registers (7,877 in release 1.4) and starts at 52.4% in
+  its outline.
+- The front end's and the top's netlists, Liberty models, SPEF and GDS are
+  new. The slice and the saturating slice are unchanged.
+
 Changes from release 1.3
 ------------------------
 

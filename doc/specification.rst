@@ -43,9 +43,10 @@ Front end
   pipeline with the stages hash, read, compare, allocate and write-back. The
   set is ``tag[7:0]`` and the slice is ``tag[1:0]``, so consecutive tags fall
   in different sets and different slices. Each 34-bit word of the two
-  directory SRAMs holds two 17-bit ways (valid, ``tag[13:8]``, slot and five
-  spare bits written as zero). Both SRAMs are read together, which gives four
-  ways per set.
+  directory SRAMs holds two 17-bit ways (``tag[13:8]``, slot and a 6-bit
+  mark). The mark is the block's T inverted. T never exceeds 32, so the mark
+  of a valid way is never zero, and a zero mark is an empty way. Both SRAMs
+  are read together, which gives four ways per set.
 - **In-flight table.** Every directory write that has been decided but cannot
   yet be read back, allocate or free, is held by set and way. The compare
   stage merges these entries over the SRAM data. Two ports that open one
@@ -70,9 +71,13 @@ Front end
   grant is held from a contribution's first beat to its last, so a slice sums
   one whole contribution at a time and two contributions to one block never
   interleave. Each slice has 8 credits, one per entry of its input queue.
-  A block takes T at its first lookup, and the front end holds that T per
-  slot beside the expected count. The first beat of a block to pass carries
-  ``open`` and the held T.
+  A block takes T at its first lookup. The lookup that allocates the slot
+  returns the ``THRESHOLD`` register and writes it into the way, and a
+  lookup that hits returns the way's T. The port keeps the T with the
+  contribution's entry, in the lower tag bits that the lookup no longer
+  needs. The first beat of a block to pass carries ``open`` and the T of its
+  own contribution, which is the T of the first lookup even when another
+  contribution was looked up first.
 - **After a core reset** the front end writes every directory word to zero
   (256 cycles) with ``ready`` low. Each port then discards beats until one
   with ``first`` set arrives.
@@ -345,8 +350,8 @@ slice        A0 stage of the accumulator    86        ``p_advance``
 slice        counters, one gate each        96        the counted event, or fewer
                                                       than two free slabs for
                                                       ``slab_waits``
-front end    directory slot counts and      1,920     a lookup of the slice in the
-             thresholds, one gate a slice             compare stage
+front end    directory slot counts, one     1,152     a lookup of the slice in the
+             gate a slice                             compare stage
 front end    slot marks of the beat         640       a beat to one of the group's
              outputs, one gate a group of             slots
              eight slots
@@ -542,22 +547,22 @@ not change with the outline, and the core areas from the rows of the layout.
 Level     Cells um2  Macros um2  Sum um2   Core um2                   Start  Target
 ========= ========== =========== ========= ========================== ====== ======
 slice     2,744.8    2,528.1     5,272.9   129.114 x 85.05 = 10,981.1 48.0%  48%
-front end 3,549.7    750.1       4,299.8   45.198 x 183.06 = 8,273.9  52.0%  52%
+front end 3,584.0    750.1       4,334.1   45.198 x 183.06 = 8,273.9  52.4%  52%
 ========= ========== =========== ========= ========================== ====== ======
 
-The per-slot thresholds of release 1.4 raise the front end's synthesized
-cell area to 3,922.8 um2 (1.0 GHz grade). Its outline is kept, so it
-starts at 56.5%, above the 52% target. A core of 910 sites (49.14 um) would
-bring it back to 52%, with a die 3.94 um wider and the top's west column
-drawn again around it.
+The front end's outline was derived from its release 1.1 cell area of
+3,549.7 um2, which gave 52.0%. The block's T in the directory ways and port
+entries adds 34.3 um2, so it starts at 52.4%, and at 52.5% in the 1.1 GHz
+grade (3,592.5 um2). We keep the outline, so the pins and the top's
+floorplan stay as they are.
 
 The macro areas are the outlines of the six slice macros and the two front
 end macros. The synthesis reports give their Liberty areas instead (2,476.7
 and 731.0 um2), which are not used here.
 
 The front end keeps the height of the slice array, 678 rows or 183.06 um of
-core, so its width follows from the area: 4,299.8 / 0.52 / 183.06 = 45.17
-um, rounded up to 837 sites of 0.054 um, 45.198 um. With the 0.756 um margin
+core, so its width follows from the release 1.1 area: 4,299.8 / 0.52 /
+183.06 = 45.17 um, rounded up to 837 sites of 0.054 um, 45.198 um. With the 0.756 um margin
 on each side the die is 46.71 x 184.26 um, 8,606.8 um2. In release 1.0 it was
 50.49 um of core and started at 46.5%, 970 um2 more core than the target
 called for. Its pins stay on the same edges at the same heights (a pin plan
