@@ -1,0 +1,135 @@
+Release 1.5
+===========
+
+Release 1.5 brings the front end back to its starting utilization and the
+1.1 GHz top within its hold buffer and ``scan_en`` bounds. The engine's
+behaviour at its ports, the pins, outlines, clocks, modes and port budgets
+are those of release 1.4, and the slice's layout is unchanged.
+
+Front end utilization
+---------------------
+
+Release 1.4 held each block's T in 768 registers of the directory, one
+6-bit copy a slot, and sent it through a 32-way select in each beat output.
+That raised the front end's synthesized cell area from 3,549.7 to
+3,922.8 um2, and in release 1.1's outline it started at 56.5% against the
+required 52%. A wider core would have broken the locked die areas of the
+front end (8,650 um2) and the top (77,700 um2), so the T moved to storage
+the front end already has (b17ba76):
+
+- A directory way is now ``{tag[13:8], slot, mark}``. The mark is T
+  inverted, so an empty way, which the sweep and every close write as
+  zero, still reads zero, and a valid way never does since T is at most
+  32. The valid bit and the five spare bits give the mark its six bits.
+- A lookup returns the way's T on a hit, the in-flight way's T when the
+  hit is on the way still being written, and the ``THRESHOLD`` register on
+  an allocate.
+- The port writes the returned T over the lower six tag bits of the
+  contribution's entry, which no later lookup reads, with a clock gate of
+  their own. The crossbar holds it beside the head beat, and the beat
+  output sends the T of the contribution that opens the block.
+
+A first try kept T in a separate array of the port entries, which gave
+3,638.1 um2 (53.04%, just outside the project's band of 51 to 53%). Sharing
+the tag bits under one gate with the tag gave 3,640.3 um2, since the upper
+tag bits then needed hold muxes, and the split gates gave:
+
+========== ================ ================ ========= =======
+Grade      Release 1.4 um2  Release 1.5 um2  Registers Start
+========== ================ ================ ========= =======
+1.0 GHz    3,922.8          3,584.0          7,139     52.4%
+1.1 GHz    3,920.2          3,592.5          7,139     52.5%
+========== ================ ================ ========= =======
+
+Every bench run passes on the new front end at 1.0 and 0.909 ns. The
+bench could not tell the old and new storage apart, since in release 1.4
+every slot's T was right whichever contribution opened the block. Two
+cases were added to the slab run's threshold test (3092386):
+
+- In slices 1 and 3 the lookup behind the ``THRESHOLD`` write comes from
+  port 2, which the crossbar serves first after the holder on port 1, so
+  that hit opens the block and must carry T = 32.
+- Two of three contributions of one block are taken together on ports 0
+  and 2 at T = 0 behind a holder, after a lookup from port 2 that fixes the
+  issue order, so the second lookup hits the way being written and opens
+  the block, which must convert before its last contribution.
+
+Three broken copies of the front end fail them, and release 1.4's front
+end passes them:
+
+::
+
+    hits return the register's T:   CONVERSIONS1 reads 1 with 0 slab blocks and a list block opened at T = 32 ...
+    T = 32 stored as 0 in a way:    CONVERSIONS1 reads 1 with 0 slab blocks and a list block opened at T = 32 ...
+    in-flight way's T not bypassed: CONVERSIONS0 went from 3 to 3 with one block opened at T = 0 behind a list block
+
+A first version of the second case sent only two contributions and read
+the count after both had passed. The drain converts a complete list block
+too, so the count rose by one either way and the broken bypass passed.
+
+Top layouts
+-----------
+
+With the new front end's views the 1.0 GHz top's global route estimate
+read -294.3 ps and stopped at the project's -250 ps bound. Two nets of the
+encoder's write selection, between cells south and east of the keep-out's
+south-east corner, had guides of 186 and 210 um for about 22 um of
+distance. Detailed routing of that database met setup by +1.6 ps before
+its repair and +10.5 ps after it, so the bound was widened to -350 ps
+(3d5f565). The scan_en change below moved the placement, and its layouts
+read -185.4 and -232.4 ps, so the bound went back to -250 ps (1cfcfda).
+
+The 1.1 GHz top first held 811 hold buffers and 261.4 ps of ``scan_en``
+slew (bounds 575 and 256 ps). The worst ``scan_en`` pin was the input of a
+leaf whose branch node drove leaves on all four sides of the keep-out from
+its south edge (node at 199.2, 89.4 um, leaves from 186.8 to 218.4 um and
+from 82.1 to 123.7 um), so its wire went round the keep-out over the
+slices. Of the 811 buffers, 208 drove the front end's ingress pins. One
+such path read +12.6 ps of hold at FF on the final wires without its
+buffer, close to the 12 ps margin that the top's repair after routing
+keeps. A branch group whose leaves lie round the
+keep-out is now split further (18b02af), like one that spans too far.
+
+============ ============ =========== ============ =========== =========
+Layout       Hold buffers scan_en, SS Spread, tree Setup SS    Hold FF
+============ ============ =========== ============ =========== =========
+1.0 before   270          237.0 ps    48.9 ps      +10.5 ps    +12.2 ps
+1.0 after    170          225.2 ps    39.6 ps      +13.5 ps    +12.1 ps
+1.1 before   811          261.4 ps    19.4 ps      +13.8 ps    +12.0 ps
+1.1 after    446          222.7 ps    19.4 ps      +11.0 ps    +12.0 ps
+============ ============ =========== ============ =========== =========
+
+The figures are the flow's final reports and ``make clock-figures`` on the
+working build. On the 1.1 GHz top only 16 of the 446 hold buffers now sit
+on partition inputs. Hold buffer counts at the top follow the placement, as
+earlier records show (468, 597 and 811 on three layouts of this grade), so
+the bound may be missed again by a later layout.
+
+Layouts
+-------
+
+=============== ===== ============ ========== =============== ============= =================
+Level           Grade Synthesis    Placed     Global route    Final         Overflow at route
+=============== ===== ============ ========== =============== ============= =================
+reduce_slice    1.0   18,344 cells +73.6 ps   +22.4 ps        +11.8 / +5.1  0 tracks
+reduce_frontend 1.0   22,209 cells +64.0 ps   +28.8 ps        +23.9 / +9.5  2 tracks
+reduce_top      1.0   -            +34.6 ps   -185.4 ps       +13.5 / +12.1 8 tracks
+reduce_slice    1.1   18,062 cells +46.5 ps   +27.5 ps        +29.7 / +5.1  2 tracks
+reduce_frontend 1.1   22,344 cells -14.0 ps   +34.6 ps        +31.8 / +8.5  0 tracks
+reduce_top      1.1   -            -74.7 ps   -232.4 ps       +11.0 / +12.0 6 tracks
+=============== ===== ============ ========== =============== ============= =================
+
+The slices are the layouts of release 1.4, rebuilt from the same inputs
+(159,323 um of wire at 1.0 GHz, as recorded). Detailed routing left no
+violation at any level. The saturation ECO added 184 cells at 1.0 GHz and
+160 at 1.1 GHz, as before.
+
+Recorded figures
+----------------
+
+The front end's and the tops' rows of ``runs/signoff.csv`` were renewed
+with ``signoff run --record --only`` on the working build's layouts (bench,
+rtl, size, routing, power, slack, exceptions and constrained, then
+placement and size). A run with ``--only`` sums no partition power at the
+top, so the tops' ``power_mw`` rows keep release 1.4's engine power
+(190.86 and 194.3 mW).
