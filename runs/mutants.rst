@@ -254,3 +254,29 @@ which holds that testbench, ran the mutants check at the three levels: top
 28 of 30 and 19 of 20 (survivors 0, 10 and 108, as in release 1.3), front
 end 30 of 30 and 20 of 20, slice 27 of 30 and 19 of 20. The release runs ran the testbench of bad67d9,
 so the table above gives their counts.
+
+Release 1.5
+-----------
+
+The release runs of 588ca0e drew from the RTL with the block's T in the
+directory ways and port entries, and ran the testbench with the two new
+threshold cases:
+
+============================= ================= =================
+Level and draw                588ca0e, 1.0 GHz  588ca0e, 1.1 GHz
+============================= ================= =================
+``reduce_slice``, all         27 of 30          27 of 30
+``reduce_slice``, control     19 of 20          19 of 20
+``reduce_slice_sat``, all     27 of 30          27 of 30
+``reduce_slice_sat``, control 19 of 20          19 of 20
+``reduce_frontend``, all      30 of 30          30 of 30
+``reduce_frontend``, control  20 of 20          20 of 20
+``reduce_top``, all           28 of 30          28 of 30
+``reduce_top``, control       19 of 20          19 of 20
+============================= ================= =================
+
+The slice's survivors are those of release 1.3 and 1.4, and the top's are
+0, 10 and 108, as in release 1.3. The front end has no survivor. The three
+broken copies of the new front end in the run record "Release 1.5" were
+written for the new storage of T, not drawn, and the slab run fails on
+each.

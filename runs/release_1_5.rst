@@ -133,3 +133,84 @@ rtl, size, routing, power, slack, exceptions and constrained, then
 placement and size). A run with ``--only`` sums no partition power at the
 top, so the tops' ``power_mw`` rows keep release 1.4's engine power
 (190.86 and 194.3 mW).
+
+Release runs
+------------
+
+Each grade had one ``make signoff SIGNOFF_FLAGS=--release`` (with
+``GRADE=fast`` for the 1.1 GHz grade) on a clean checkout of 588ca0e, with
+an empty home and the installed tools only, the 1.1 GHz grade's starting
+once the 1.0 GHz grade's last sign-off had ended.
+
+1.0 GHz grade, 85 minutes, exit status 0:
+
+::
+
+    SIGNOFF PASS reduce_slice: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS reduce_frontend: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS reduce_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+    SIGNOFF PASS reduce_slice_sat: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+    SIGNOFF PASS reduce_top_sat: 30 passed; not applicable: lock, antenna, rebuilt, faults
+
+1.1 GHz grade, 84 minutes, exit status 0:
+
+::
+
+    SIGNOFF PASS reduce_slice_fast: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS reduce_frontend_fast: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS reduce_top_fast: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+    SIGNOFF PASS reduce_slice_sat_fast: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+    SIGNOFF PASS reduce_top_sat_fast: 30 passed; not applicable: lock, antenna, rebuilt, faults
+
+================== =========== =========== ======= ========= ===============
+Level              Setup SS    Hold FF     IR      Power     Hold buffers
+================== =========== =========== ======= ========= ===============
+reduce_slice       +11.9 ps    +6.0 ps     0.22%   40.5 mW   547
+reduce_frontend    +21.5 ps    +8.8 ps     0.23%   12.9 mW   822
+reduce_top         +18.6 ps    +6.7 ps     1.39%   190.6 mW  170
+reduce_slice_sat   +13.3 ps    +5.6 ps     0.22%   40.6 mW   eco_cells 184
+reduce_top_sat     +18.6 ps    +6.7 ps     1.39%   190.6 mW  the base top's
+reduce_slice_fast  +24.1 ps    +7.4 ps     0.22%   41.1 mW   809
+reduce_frontend_f  +32.7 ps    +7.7 ps     0.28%   14.1 mW   1,413
+reduce_top_fast    +12.2 ps    +11.3 ps    1.41%   195.2 mW  446
+reduce_slice_sat_f +23.9 ps    +7.6 ps     0.22%   41.2 mW   eco_cells 160
+reduce_top_sat_f   +12.3 ps    +11.3 ps    1.41%   195.3 mW  the base top's
+================== =========== =========== ======= ========= ===============
+
+The ``_fast`` and ``_f`` rows are the 1.1 GHz grade's levels. Every
+level's record check passed against the recorded figures. The final DEFs
+of all five levels of the 1.0 GHz grade equal those of the working build
+that the figures and pictures were taken from, byte for byte, and so do those of the 1.1 GHz grade.
+
+Project checks
+--------------
+
+::
+
+    1.0 GHz: scan shift 25 passed, cut chain case 1 passed, four-state 19 passed (both revisions)
+             floorplan: slice 47.9%, front end 52.4%, channels 12.000 um, keep-out empty
+             SLVT: slice 2.6%, front end 2.3%, top 2.3% placed; saturating slice 3.5% final
+             clock figures: spread 39.6 ps after the tree (bound 50 ps), 170 hold buffers, scan_en 225.2 ps
+             hold buffers: slice 547, front end 822, top 170, all within their bounds
+             flat timing, func: setup +16.6 ps SS, hold +9.3 ps FF (both revisions)
+    1.1 GHz: scan shift 25 passed, cut chain case 1 passed, four-state 19 passed (both revisions)
+             floorplan: slice 48.0%, front end 52.5%, channels 12.000 um, keep-out empty
+             SLVT: slice 5.3%, front end 4.0%, top 2.6% placed; saturating slice 1.6% final
+             clock figures: spread 19.4 ps after the tree (bound 45 ps), 446 hold buffers, scan_en 222.7 ps
+             hold buffers: slice 809, front end 1,413, top 446, all within their bounds
+             flat timing, func: setup +11.6 ps SS, hold +10.0 ps FF (both revisions)
+             pins against the 1.0 GHz grade: 356, 882 and 492 passed
+
+Mutants and coverage are in the mutants record.
+
+Not run or not checked
+----------------------
+
+- The global route overflow left before detailed routing (1.0 GHz top 8
+  tracks and front end 2; 1.1 GHz top 6 and slice 2; none over a physical
+  track) and the top's global route estimate stay in ``signoff/pending``.
+  The release bars do not read them.
+- The top's hold buffer count follows the placement, and no margin against
+  its bound is kept by the flow.
+- No signal-integrity analysis (integration notes, Weak points).
+- DRC runs on the command's sample of windows at each level.

@@ -142,6 +142,17 @@ CI on a clean clone          da4f2d3 CI              -       -      -      -    
 release 1.4, 1.0 GHz         bad67d9 sign-off        +11.9   0      +5.6   3         0     -                 release 1.4, 5 PASS
 release 1.4, 1.1 GHz         bad67d9 sign-off        +23.2   0      +7.4   10        0     -                 release 1.4, 5 PASS
 CI on a clean clone          106692a CI              -       -      -      -         -     -                 21 passed, 0 failed
+front end, T in a port array 96bf92f synthesis       -       -      -      -         -     22,437, 3,638.1   release 1.5, 53.04%
+front end, T in the tag bits b17ba76 synthesis       -       -      -      -         -     22,209, 3,584.0   release 1.5, 52.4%
+T bench, broken copies       3092386 simulation      -       -      -      -         -     -                 release 1.5, 3 fail
+1.0 GHz top, new front end   3092386 GDS             +10.5   0      +12.2  3         0     25,729, 3,964.6   release 1.5, GRT -294.3
+1.1 GHz top, new front end   3092386 GDS             +13.8   0      +12.0  9         0     26,638, 4,050.1   release 1.5, 811 hold
+1.0 GHz layouts, scan_en     1cfcfda GDS             +11.8   0      +5.1   8         0     -                 release 1.5
+1.1 GHz layouts, scan_en     1cfcfda GDS             +11.0   0      +5.1   6         0     -                 release 1.5
+record, --only, both grades  1cfcfda sign-off        +11.9   0      +6.0   -         -     -                 release 1.5, PARTIAL
+CI on a clean clone          588ca0e CI              -       -      -      -         -     -                 21 passed, 0 failed
+release 1.5, 1.0 GHz         588ca0e sign-off        +11.9   0      +5.6   8         0     -                 release 1.5, 5 PASS
+release 1.5, 1.1 GHz         588ca0e sign-off        +12.2   0      +7.4   6         0     -                 release 1.5, 5 PASS
 ============================ ======= =============== ======= ====== ====== ========= ===== ================= ===================
 
 The trial placement rows name the commit whose flow scripts produced them.
@@ -231,3 +242,17 @@ check on the cell area, which the ``--only`` set had left out, and was
 stopped. The two release 1.4 rows ran on clean checkouts of bad67d9, the
 1.1 GHz grade's starting while the 1.0 GHz grade's last sign-off and
 project checks ran.
+
+The release 1.5 rows before the release ran from the working build. The
+two synthesis rows are the front end at 1.0 GHz with T in an array of the
+port entries (not committed) and in the entries' lower tag bits. The bench
+row is the slab run on three broken copies of the new front end. The two
+top rows of 3092386 give the top's flow report. The 1.0 GHz one stopped at
+its global route check and was then routed with the route and final
+targets to read the routed result, and the 1.1 GHz one failed the top's
+hold buffer and ``scan_en`` bounds. The layout rows of 1cfcfda give the worst level's flow
+report and the top's overflow. The ``--record`` runs ran on those layouts
+and their figures were committed in 588ca0e. CI and both release runs ran
+on clean checkouts of 588ca0e, the 1.1 GHz grade's release run starting
+once the 1.0 GHz grade's last sign-off had ended.
+
