@@ -88,7 +88,10 @@ slices. Of the 811 buffers, 208 drove the front end's ingress pins. One
 such path read +12.6 ps of hold at FF on the final wires without its
 buffer, close to the 12 ps margin that the top's repair after routing
 keeps. A branch group whose leaves lie round the
-keep-out is now split further (18b02af), like one that spans too far.
+keep-out is now split further (18b02af), like one that spans too far. The
+first version of that split stopped the 1.1 GHz placement with a division
+by zero, on a single leaf whose place lay inside the keep-out's box, so a
+group of one leaf is never split.
 
 ============ ============ =========== ============ =========== =========
 Layout       Hold buffers scan_en, SS Spread, tree Setup SS    Hold FF

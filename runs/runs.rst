@@ -147,6 +147,7 @@ front end, T in the tag bits b17ba76 synthesis       -       -      -      -    
 T bench, broken copies       3092386 simulation      -       -      -      -         -     -                 release 1.5, 3 fail
 1.0 GHz top, new front end   3092386 GDS             +10.5   0      +12.2  3         0     25,729, 3,964.6   release 1.5, GRT -294.3
 1.1 GHz top, new front end   3092386 GDS             +13.8   0      +12.0  9         0     26,638, 4,050.1   release 1.5, 811 hold
+1.1 GHz top, first split     18b02af placement       -       -      -      -         -     -                 release 1.5, crashed
 1.0 GHz layouts, scan_en     1cfcfda GDS             +11.8   0      +5.1   8         0     -                 release 1.5
 1.1 GHz layouts, scan_en     1cfcfda GDS             +11.0   0      +5.1   6         0     -                 release 1.5
 record, --only, both grades  1cfcfda sign-off        +11.9   0      +6.0   -         -     -                 release 1.5, PARTIAL
@@ -250,7 +251,10 @@ row is the slab run on three broken copies of the new front end. The two
 top rows of 3092386 give the top's flow report. The 1.0 GHz one stopped at
 its global route check and was then routed with the route and final
 targets to read the routed result, and the 1.1 GHz one failed the top's
-hold buffer and ``scan_en`` bounds. The layout rows of 1cfcfda give the worst level's flow
+hold buffer and ``scan_en`` bounds. The first split row ran a version of
+18b02af without its one-leaf guard, which divided by zero in the 1.1 GHz
+placement; the 1.0 GHz top of that version placed and equals the committed
+one. The layout rows of 1cfcfda give the worst level's flow
 report and the top's overflow. The ``--record`` runs ran on those layouts
 and their figures were committed in 588ca0e. CI and both release runs ran
 on clean checkouts of 588ca0e, the 1.1 GHz grade's release run starting
