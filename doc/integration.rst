@@ -5,20 +5,15 @@ The chip places sixteen Pademelon-RED engines, one per port group, each a
 hardened ``reduce_top`` of 394.2 x 197.1 um (77,697 um2), the outline of
 release 1.1. Inside it the front end (``reduce_frontend``) and four copies
 of the slice (``reduce_slice``) are hardened partitions of their own, so the
-chip sees one macro with one outline and one set of pins. The saturating revision (``reduce_top_sat``, with
-``reduce_slice_sat`` inside) replaces the base revision in place. No register
-tells the two revisions apart.
+chip sees one macro with one outline and one set of pins. The saturating
+revision (``reduce_top_sat``, with ``reduce_slice_sat`` inside) replaces the
+base revision in place. No register tells the two revisions apart.
 
-Release 1.2 recovers power with clock gates on every SRAM and on idle
-register groups, and leaves the pins, outline and function as they were.
-Figures of release 1.2 are from its release run (run record "Release 1.2");
-the clock latencies and port slacks below were measured on the release 1.1
-run and were not measured again. Release 1.1 drew the front end and the top
-smaller; the section "Changes from release 1.0" lists what the chip sees
-differently. The kit
-has only typical views of the SRAMs, which are timed with a 10% derate, so
-every figure that rests on them (timing through an SRAM, power and IR drop)
-is an estimate.
+Figures that rest on a layout are from the release runs of 588ca0e (run
+record "Release 1.5"), whose layouts are the delivered ones, unless a
+section names another run. The kit has only typical views of the SRAMs,
+which are timed with a 10% derate, so every figure that rests on them
+(timing through an SRAM, power and IR drop) is an estimate.
 
 Speed grades
 ------------
@@ -45,22 +40,28 @@ folder. The grades differ in these respects:
   SDC is the same file.
 - The 1.1 GHz grade is mapped to LVT with some SLVT and no RVT, where the
   1.0 GHz grade is mostly RVT. Its netlists, SPEF, GDS and Liberty models
-  are its own, and its leakage is higher.
-- Insertion delays are shorter. At SS the mean arrival at the registers
-  behind a partition's clock pin is 191 ps in the slice and 182 ps in the
-  front end (240 and 254 ps in the 1.0 GHz grade).
-- The engine draws 194.8 mW on the dense workload at 909 ps, against
-  190.6 mW at 1.0 GHz, well inside the 278 mW budget. Its static IR drop
-  at the top is 1.41% (1.39% at 1.0 GHz).
-- Setup at SS is +24.0 ps in the slice, +23.2 ps in the front end and
-  +26.4 ps at the top, and flat timing across the levels reads +25.3 ps.
-  Hold at FF is +7.4, +8.0 and +10.7 ps, and +10.1 ps flat, as thin as in
-  the 1.0 GHz grade (Weak points). Figures are from the release run of
-  bad67d9 (run record "Release 1.4").
-- Both grades are signed off at every level in both revisions. The 1.1 GHz
-  top holds 597 hold buffers, over the release bound of 575, and drives
-  ``scan_en`` with 315.7 ps of slew, over the project's 256 ps (README,
-  Status).
+  are its own, and its leakage, power and IR drop are higher (Power and IR
+  drop below).
+- Clock insertion delays are shorter (Clocks below).
+
+Both grades are signed off at every level in both revisions. Their worst
+slacks and the top's figures with a bound of the project are:
+
+===================================== ====================== ======================
+Figure                                1.0 GHz                1.1 GHz
+===================================== ====================== ======================
+Setup at SS: slice, front end, top    +11.9, +21.5, +18.6 ps +24.1, +32.7, +12.2 ps
+Hold at FF: slice, front end, top     +6.0, +8.8, +6.7 ps    +7.4, +7.7, +11.3 ps
+Saturating slice: setup SS, hold FF   +13.3, +5.6 ps         +23.9, +7.6 ps
+Saturating top: setup SS, hold FF     +18.6, +6.7 ps         +12.3, +11.3 ps
+Flat timing: setup SS, hold FF        +16.6, +9.3 ps         +11.6, +10.0 ps
+Top's hold buffers (bound 575)        170                    446
+``scan_en`` slew at SS (bound 256 ps) 225.2 ps               222.7 ps
+===================================== ====================== ======================
+
+Flat timing links every level's netlist and SPEF, one corner a session, and
+reads the same in both revisions. It is the only timing that sees each
+partition's registers in place.
 
 ``make check-pins GRADE=fast`` holds every pin of the 1.1 GHz grade's
 slice, front end and top to the 1.0 GHz grade's layout, layer and corners
@@ -116,67 +117,69 @@ feeds a trunk that divides along the middle channel to every partition's
 clock pin and to the top's own registers. The top balances its tree against
 the partitions' insertion delays from their timing views.
 
-The mean insertion delay from each clock pin to the registers it reaches, at
-the two sign-off corners, on the top's layout of the release 1.1 run:
+The mean arrival of each clock at the registers that it reaches, counted
+from the engine's clock pin, is:
 
-========================== ====================== ========= ========= =====================
-Clock and registers        Frequency, func, shift SS (ps)   FF (ps)   Detail at SS (ps)
-========================== ====================== ========= ========= =====================
-``core_clk``, top's own    1.0 GHz, 100 MHz       about 543 about 290 510 to 577
-``core_clk``, slices       1.0 GHz, 100 MHz       about 554 about 300 pins at 353
-``core_clk``, front end    1.0 GHz, 100 MHz       about 501 about 279 pin at 281
-``ring_clk``, top's own    100 MHz, 100 MHz       about 94  about 53  93 to 95
-========================== ====================== ========= ========= =====================
+======================= ======= =================== ======= ==============
+Registers               Grade   SS, mean (range)    FF mean Clock pin, SS
+======================= ======= =================== ======= ==============
+``core_clk``, top's own 1.0 GHz 582 ps (551 to 641) 319 ps
+``core_clk``, slices    1.0 GHz 668 ps (627 to 696) 368 ps  367 to 379 ps
+``core_clk``, front end 1.0 GHz 533 ps (508 to 549) 301 ps  286 ps
+``ring_clk``, top's own 1.0 GHz 91 ps (90 to 91)    51 ps
+``core_clk``, top's own 1.1 GHz 450 ps (433 to 473) 262 ps
+``core_clk``, slices    1.1 GHz 536 ps (497 to 560) 306 ps  335 to 338 ps
+``core_clk``, front end 1.1 GHz 430 ps (413 to 441) 257 ps  233 ps
+``ring_clk``, top's own 1.1 GHz 75 ps (75 to 76)    45 ps
+======================= ======= =================== ======= ==============
 
-The top's figures are means of the late arrival over its own registers, in a
-timing session on the final netlist and SPEF, and the detail is the spread
-that ``make clock-figures`` reports. A partition's figure is the arrival at
-its clock pin, as the mean of early and late, plus the mean insertion delay
-behind that pin in a timing session of the partition alone (slice 222 ps at
-SS and 121 ps at FF, front end 238 ps and 132 ps). Each slice pin is reached
-through a chain of five buffers (123 ps at SS, 62 ps at FF), which holds the
-slices' drain outputs back against the encoder's registers. The Liberty
-models count from the clock pin and carry these delays in their arcs. In
-release 1.0 the top's own registers were clocked about 100 ps later (616 to
-681 ps at SS).
+The figures are late arrivals in flat timing of the release runs' layouts,
+and the last column is the arrival at the partitions' clock pins. Each slice
+pin is reached through a chain of five buffers (116 to 120 ps at SS and
+about 60 ps at FF), which holds the slices' drain outputs back against the
+encoder's registers. With the chain, the slices' registers are clocked
+about 86 ps after the top's own. The top's sign-off reads the partitions as
+timing views and puts the top's own registers 14 to 33 ps earlier than flat
+timing does (Port budgets below). The Liberty models count from the clock
+pin and carry these delays in their arcs.
 
 Clock gates
 ~~~~~~~~~~~
 
-Release 1.2 gates the clocks of idle SRAMs and register groups. The chip's
+The engine gates the clocks of idle SRAMs and register groups. The chip's
 clock and test teams should know these gates, although none is visible at
 the engine's pins:
 
-========================== ====== ============================ =============
-Where                      Gates  Enable                       Test enable
-========================== ====== ============================ =============
-SRAM wrappers, engine      44     the macro's own chip enable, tied low
-                                  read and write apart in the
-                                  slab register files
-register groups, a slice   47     a registered load condition  ``scan_en``
-                                  (slot table, row valid bits,
-                                  drain, held beat, A0 stage)
-register groups, front end 31     slot counts, free maps, slot ``scan_en``
-                                  marks, contribution slots
-release 1.1 gates          12 a   adder lanes and queue        ``scan_en``
-                           slice, entries, ingress ports,
-                           64, 39 encoder entries and stages
-========================== ====== ============================ =============
+============== ===== ======================================= =============
+Where          Gates Enable or registers                     Test enable
+============== ===== ======================================= =============
+SRAMs, engine  44    the macro's own chip enable, read and   tied low
+                     write apart in the slab register files
+each slice     59    slot table, row valid bits, drain, held ``scan_en``
+                     beat, A0 stage, adder lanes, queue
+                     entries
+front end      127   slot counts, free maps, beat outputs'   ``scan_en``
+                     slot marks, contribution slots, and the
+                     beat, tag and T of each ingress entry
+top            39    encoder entries and stages              ``scan_en``
+============== ===== ======================================= =============
 
-The last row counts the slice's, the front end's and the top's gates as
-synthesized. The top's layout copies the encoder's gates into every bin of
-their registers (specification, Clock distribution).
+The counts are those of the synthesized netlists. Each register gate opens
+on a condition computed from registers. The top's layout copies the
+encoder's gates into every bin of their registers (specification, Clock
+distribution).
 
 - Every register gate is open while ``scan_en`` is high, so every flop
   shifts. The SRAM gates have no flop behind them and follow the chip
-  enable in shift too, so an SRAM may be read or written in shift cycles,
-  as it could in release 1.1. Its contents are not part of any scan test.
+  enable in shift too, so an SRAM may be read or written in shift cycles.
+  Its contents are not part of any scan test.
 - Each gate is an ``ICGx*_ASAP7_75t_L`` latch gate. The enables are timed
   as clock gating checks at SS in both modes and are in the engine's
   Liberty models only through the paths that they end.
 - The SRAM gates are placed beside their SRAMs and fed from the tree above
-  a register leaf, so each SRAM is clocked up to about 30 ps before the
-  registers around it. The models carry this in their arcs.
+  a register leaf. At SS each SRAM is clocked 13 to 38 ps before the mean
+  arrival at its level's registers in flat timing. The models carry this in
+  their arcs.
 
 Resets
 ------
@@ -201,51 +204,58 @@ The chip keeps its side of each port within the delays below, at SS and at
 FF. They are the budgets of the specification (Timing budgets), as the
 ``func`` SDC applies them. Every minimum delay is 0. The delays count from
 ``core_clk`` or ``ring_clk`` at the engine's register nearest the mean
-arrival of the top's own registers (542 ps late and 471 ps early at SS for
-``core_clk``), not from
-the clock pin, so the chip's flops on the far side of a port should see the
-clock about as late as the engine's registers.
+arrival of the top's own registers, not from the clock pin, so the chip's
+flops on the far side of a port should see the clock about as late as the
+engine's registers. In the top's sign-off that register is clocked at
+549 ps at SS and 303 ps at FF in the 1.0 GHz grade, and at 423 and 248 ps
+in the 1.1 GHz grade.
 
-============================= ===== =========== ============ ========== ==========
-Pins                          Clock Input delay Output delay Setup, SS  Hold, FF
-============================= ===== =========== ============ ========== ==========
-ingress valid, data, header   core  450 ps                   +179.1 ps  +17.2 ps
-``ingressN_ready``            core              450 ps       +308.8 ps  +75.3 ps
-egress valid, data, header    core              500 ps       +169.7 ps  +66.2 ps
-``egress_ready``              core  500 ps                   +108.5 ps  +32.2 ps
-``ring_in_``                  ring  5 ns                     +4,842 ps  +17.8 ps
-``ring_out_``                 ring              5 ns         +4,732 ps  +62.6 ps
-scan chains 0 to 7            core  300 ps      300 ps
-scan chain 8                  ring  3 ns        3 ns
-============================= ===== =========== ============ ========== ==========
+=========================== ===== ======== ======== ========== ========= ========== =========
+Pins                        Clock Input    Output   1.0 GHz    1.0 GHz   1.1 GHz    1.1 GHz
+                                  delay    delay    setup, SS  hold, FF  setup, SS  hold, FF
+=========================== ===== ======== ======== ========== ========= ========== =========
+ingress valid, data, header core  450 ps            +158.8 ps  +24.6 ps  +171.1 ps  +13.5 ps
+``ingressN_ready``          core           450 ps   +371.1 ps  +54.8 ps  +274.1 ps  +57.9 ps
+egress valid, data, header  core           500 ps   +129.0 ps  +64.9 ps  +129.8 ps  +57.9 ps
+``egress_ready``            core  500 ps            +85.6 ps   +13.9 ps  +49.7 ps   +23.3 ps
+``ring_in_``                ring  5 ns              +4,845 ps  +15.7 ps  +4,858 ps  +15.7 ps
+``ring_out_``               ring           5 ns     +4,758 ps  +63.8 ps  +4,796 ps  +55.0 ps
+scan chains 0 to 7          core  30% of   30% of
+                                  period   period
+scan chain 8                ring  3 ns     3 ns
+=========================== ===== ======== ======== ========== ========= ========== =========
 
 The slack columns are the worst of each group in the ``func`` sign-off,
-read from the endpoint slacks that the sign-off command writes. In ``shift`` mode both clocks run at 100 MHz,
-the ingress, egress and scan ports have 3 ns each way and the ring ports keep
-their 5 ns. The outputs are timed into 10 fF, the egress outputs into 20 fF,
-and the inputs are driven by a ``BUFx4_ASAP7_75t_L``.
+read from the endpoint slacks that the sign-off command writes. The scan
+budgets are 300 ps at 1.0 GHz and 273 ps at 1.1 GHz. In ``shift`` mode both
+clocks run at 100 MHz, the ingress, egress and scan ports have 3 ns each way
+and the ring ports keep their 5 ns. The outputs are timed into 10 fF, the
+egress outputs into 20 fF, and the inputs are driven by a
+``BUFx4_ASAP7_75t_L``.
 
 Power
 -----
 
 On the sustained dense workload of the testbench, at the typical corner,
-the engine draws 190.9 mW in release 1.2 (309.6 mW in release 1.1). The SRAM
-arrays' fixed figures are 142 mW of it, and the SRAM clocks now draw only in
-access cycles:
+the engine and its levels draw the power below, within the engine's
+sign-off limit of 278 mW:
 
-=================== ============ ============ ===========================
-Level               Release 1.1  Release 1.2  Of which SRAMs (1.2)
-=================== ============ ============ ===========================
-slice, each         67.1 mW      40.6 mW      36.5 mW (arrays 32.0)
-front end           21.2 mW      12.9 mW      6.7 mW (arrays 6.0)
-top's own           20.1 mW      15.5 mW      encoder buffer SRAMs
-engine              309.6 mW     190.9 mW
-=================== ============ ============ ===========================
+============ ========= ========= ============================
+Level        1.0 GHz   1.1 GHz   Of which SRAMs (1.0 GHz)
+============ ========= ========= ============================
+slice, each  40.5 mW   41.1 mW   36.5 mW (arrays 32.0)
+front end    12.9 mW   14.1 mW   6.7 mW (arrays 6.0)
+top's own    15.5 mW   16.5 mW   encoder buffer SRAMs
+engine       190.6 mW  195.2 mW
+============ ========= ========= ============================
 
-The figures are the sign-off command's power check, each partition from its
-own run (run record "Release 1.2"), and the SRAM column from the power
-record's trial P-1. The SRAM views are typical only, so they are estimates.
-The IR analysis below uses the same power.
+The figures are the sign-off command's power check in each level's own run,
+and the top's own is the engine's figure less its partitions'. The SRAM
+column is the check's macro power. The arrays' fixed figures in it come to
+142 mW for the engine (specification, Power). The SRAM clocks draw only in
+access cycles. The SRAM views are typical only, so the figures are
+estimates. The saturating revision draws less than 0.1 mW more in each
+grade. The IR analysis below uses the same power.
 
 The engine's supplies are its M9 straps, 1.6 um wide and running south to
 north over the whole die, with one strap of each rail every 5.4 um, so that
@@ -285,20 +295,22 @@ IR drop
 The drops of the top and of a partition add at every cell. The specification
 (Power grid and IR drop) shares 3% of the supply on each rail as 2.5% at the
 top and 0.5% inside each partition. The static analysis ran at the
-workload's power (190.9 mW for the engine, release 1.2 run) with the
-supplies held ideal at the source points above, as a share of 0.7 V. These
-figures are estimates.
+workload's power (Power above), with the supplies held ideal at the pads'
+source points, and the drops are given as a share of 0.7 V. These figures
+are estimates.
 
-========= ====== ================================== ==================================
-Level     Share  VDD                                VSS
-========= ====== ================================== ==================================
-slice     0.5%   0.217% (1.52 mV)                   0.216% (1.51 mV)
-front end 0.5%   0.218% (1.52 mV)                   0.218% (1.53 mV)
-top       2.5%   1.187% (8.31 mV, at ``u_slice1``)  1.392% (9.74 mV, at ``u_slice2``)
-========= ====== ================================== ==================================
+========= ===== ================ ================ ================ ================
+Level     Share 1.0 GHz, VDD     1.0 GHz, VSS     1.1 GHz, VDD     1.1 GHz, VSS
+========= ===== ================ ================ ================ ================
+slice     0.5%  0.217% (1.52 mV) 0.216% (1.51 mV) 0.217% (1.52 mV) 0.217% (1.52 mV)
+front end 0.5%  0.218% (1.52 mV) 0.226% (1.58 mV) 0.284% (1.99 mV) 0.274% (1.92 mV)
+top       2.5%  1.185% (8.29 mV) 1.389% (9.73 mV) 1.202% (8.42 mV) 1.410% (9.87 mV)
+========= ===== ================ ================ ================ ================
 
-The worst sum on one rail is 1.392% + 0.218% = 1.61% of the 3% (VSS).
-In release 1.1, at 309.6 mW, it was 2.68%.
+The top's worst VDD drop lies over ``u_slice1`` and its worst VSS drop over
+``u_slice2`` in both grades. The worst sum on one rail is on VSS, 1.389% +
+0.226% = 1.62% of the 3% in the 1.0 GHz grade and 1.410% + 0.274% = 1.68% in
+the 1.1 GHz grade.
 
 Views
 -----
@@ -326,9 +338,9 @@ GDS     merged, partitions included                  merged with the patched sli
 ======= ============================================ ==========================================
 
 The kit has one set of extraction rules, so a level's SPEF is the same at
-every corner, and the sign-off's SS, TT and FF parasitics read the same
-66.79 pF at the top. Each slice copy takes the slice's SPEF by its instance
-path.
+every corner, and the sign-off's SS, TT and FF parasitics of a level read
+the same wire capacitance. Each slice copy takes the slice's SPEF by its
+instance path.
 
 The merged GDS holds the SRAMs as empty cells under the kit's macro names
 (``fakeram_256x64``, ``fakeregfile_128x64`` and ``fakeram7_256x34``), since the
@@ -343,8 +355,10 @@ clocks, modes and port budgets of both grades, and the slice's layout.
 
 - The front end keeps each block's T in its directory way and in the
   port's entry of each contribution, in place of 768 per-slot registers.
-  It holds 7,139 registers (7,877 in release 1.4) and starts at 52.4% in
-  its outline.
+  It holds 7,139 registers (7,877 in release 1.4) and 32 more clock
+  gates, and starts at 52.4% in its outline.
+- The 1.1 GHz top is within the release bounds on hold buffers and
+  ``scan_en`` slew (Speed grades above).
 - The front end's and the top's netlists, Liberty models, SPEF and GDS are
   new. The slice and the saturating slice are unchanged.
 
@@ -372,8 +386,9 @@ out again from the changed RTL.
 Changes from release 1.1
 ------------------------
 
-- Power: 190.9 mW on the workload in place of 309.6 mW (Power above), from
-  clock gates on every SRAM and on idle register groups (Clock gates above).
+- Power: release 1.1 drew 309.6 mW on the workload. Clock gates on every
+  SRAM and on idle register groups (Clock gates above) bring it down to the
+  figures under Power above.
 - Outline: unchanged, 394.2 x 197.1 um (77,697 um2). The clock gates
   lowered the slice's synthesized cell area, and the slice's core is held
   at release 1.1's size in place of being sized again from it
@@ -393,8 +408,8 @@ Changes from release 1.0
 - Keep-out: x 188.9 to 213.9, y 90.3 to 115.3 (was 194.2 to 219.2, 99.5 to
   124.5).
 - Bumps: 72 a rail on the same 32.4 um grid and offsets (was 78).
-- The front end is 46.71 um wide (was 52.0) and starts at 52.0%; its west and
-  east pins keep their heights inside the block.
+- The front end is 46.71 um wide (was 52.0). Its west and east pins keep
+  their heights inside the block.
 - Clock: the top's own registers are clocked about 100 ps earlier at SS than
   in release 1.0, and the partitions' pins about as much; the Liberty models
   carry the new arcs.
@@ -459,63 +474,64 @@ Weak points
 Each weak point below comes with the check that chip integration should make.
 
 - **DRC is sampled.** The sign-off command runs the deck on a draw of
-  windows. At the top each draw covers 177 of the die's 882 windows. The
-  clean run's draw and a second draw on the same layout (seed 2, at commit
-  d76bc4c) were both clean, and since the two may overlap at most 354 windows
-  were checked. The slice and the front end were checked on one draw each,
-  36 of 126 and 36 of 114 windows. The chip's full DRC must cover the whole
-  engine, and in particular the top's power grid, where the via stacks from
-  M5 to M9 broke the M6 and M7 width and V6 and V7 rules before the grid was
-  mended (run record "Routing the top").
+  windows. In the release runs each level was checked on one draw, which
+  covered 160 of the top's 800 windows, 36 of the slice's 126 and 36 of the
+  front end's 95, and every draw was clean. The chip's full DRC must cover
+  the whole engine, and in particular the top's power grid, where the via
+  stacks from M5 to M9 broke the M6 and M7 width and V6 and V7 rules before
+  the grid was mended (run record "Routing the top").
 - **No signal-integrity analysis.** The router's crosstalk cures were turned
   off at the top, while the crossbar and drain buses run over the slices on
-  M6 and M7 (144,825 um of wire on M6 and 76,054 um on M7). No
-  signal-integrity analysis was run at any level, so crosstalk delay and
-  glitches on those buses are unchecked. Each level was also extracted on its
-  own, so the coupling between the top's buses and the slices' M5 wiring
-  under them is in no SPEF. Chip integration should extract the engine with
-  the slices' wiring in place and time the coupling on those buses with an
-  SI-aware timer, at SS for setup and at FF for hold and glitches. The top's
-  worst slacks are +12.9 ps of setup at SS and +9.8 ps of hold at FF in the
-  1.0 GHz grade (+26.4 and +10.7 ps in the 1.1 GHz grade).
+  M6 and M7 (142,404 um of wire on M6 and 64,123 um on M7 in the 1.0 GHz
+  grade, 146,484 and 76,518 um in the 1.1 GHz grade). No signal-integrity
+  analysis was run at any level, so crosstalk delay and glitches on those
+  buses are unchecked. Each level was also extracted on its own, so the
+  coupling between the top's buses and the slices' M5 wiring under them is
+  in no SPEF. Chip integration should extract the engine with the slices'
+  wiring in place and time the coupling on those buses with an SI-aware
+  timer, at SS for setup and at FF for hold and glitches, against the top's
+  worst slacks under Speed grades.
 - **SRAM views are typical only.** The SRAMs are timed from typical views
   with a 10% derate at SS and FF, and their power comes from the same
   typical views, so every timing path through an SRAM, the power and the IR
-  drop above are estimates. With the chip's own SRAM views, the engine should be
-  timed again at both corners and its IR analysis run again.
-- **Hold buffers at the top.** 155 of the top's cells are hold buffers in
-  the 1.0 GHz grade, under the bound of 575, and 597 in the 1.1 GHz grade,
-  over it (open). The chip's SI-aware hold analysis should include them.
-- **Surviving mutants.** In the release runs the testbench catches 27 of
-  the slice's 30 drawn mutants over all modules and 19 of 20 in control
-  logic, in both revisions, 30 and 19 of 20 in the front end and 27 and 19
-  of 20 at the top. The survivors left in the slice change nothing at the
-  engine's ports: two are proved to change no output of the dispatch stage,
-  one is a slot table entry that a reset leaves stale but the next opening
-  beat rewrites before any read, and one moves a finishing conversion by a
-  few cycles. The front end's and the top's survivors sit in the per-slot T
-  and are caught by a later testbench run (mutants record). The chip's own
-  tests should include a ring read cut by a core reset and a reset in the
-  middle of traffic.
+  drop above are estimates. With the chip's own SRAM views, the engine
+  should be timed again at both corners and its IR analysis run again.
+- **Hold buffers at the top.** The top's hold buffers are within the bound
+  of 575 in both grades (Speed grades), but their count follows the
+  placement. Earlier layouts of the 1.1 GHz grade held up to 811 (run record
+  "Release 1.5"), so a later layout may miss the bound. The chip's SI-aware
+  hold analysis should include them.
+- **Surviving mutants.** In the release runs the testbench catches 27 of the
+  slice's 30 drawn mutants over all modules and 19 of 20 in control logic,
+  in both revisions, 30 and 20 of 20 in the front end and 28 and 19 of 20 at
+  the top, in both grades. The survivors left in the slice change nothing at
+  the engine's ports: two are proved to change no output of the dispatch
+  stage, one is a slot table entry that a reset leaves stale but the next
+  opening beat rewrites before any read, and one moves a finishing
+  conversion by a few cycles. The top's three survivors were each run as a
+  copy of the RTL and passed every bench run: one drops the first flag into
+  slice 1, which only restarts a dense beat index that is already zero, one
+  copies the ring's returned data on writes and errors, where the data are
+  the frame's own bytes, and one rewrites a slot's room with the value that
+  it gets anyway before it is read (mutants record). The chip's own tests
+  should include a ring read cut by a core reset and a reset in the middle
+  of traffic.
 - **Drive of** ``scan_en``. The top's ``scan_en`` tree is built after
-  placement and reaches its slowest pin, an encoder input register in the
-  middle channel, with 217.5 ps of slew at SS in the 1.0 GHz grade and
-  315.7 ps in the 1.1 GHz grade, against the 320 ps limit, from the port
-  buffer that the pin drives. The chip must drive the ``scan_en`` pin at least as strongly as the
-  port budget's ``BUFx4_ASAP7_75t_L``.
-- **Front end's setup margin.** The front end's worst setup slack at SS is
-  +26.8 ps in the 1.0 GHz grade and +23.2 ps in the 1.1 GHz grade. The
-  chip's ingress wiring should keep within the input budget at SS.
-- **Thin hold margins.** Hold repair now keeps 5 ps above the constraints
-  in the partitions instead of 15, and 12 ps at the top's failing ends, so
-  the sign-off hold slacks at FF are +6.0 ps in the slice, +8.0 ps in the
-  front end and +9.8 ps at the top in the 1.0 GHz grade (+7.4, +8.0 and
-  +10.7 ps in the 1.1 GHz grade). The margins are derived in the
-  specification (Timing budgets), and flat timing of the hierarchy reads
-  +8.0 ps at FF (+10.1 ps in the 1.1 GHz grade). The chip's SI-aware hold
-  analysis has correspondingly less room.
+  placement. Its slowest pin, the test enable of a clock gate in an encoder
+  input entry, sees the slew under Speed grades, within the project's 256 ps
+  and the cells' 320 ps limit, from the port buffer that the pin drives. The
+  chip must drive the ``scan_en`` pin at least as strongly as the port
+  budget's ``BUFx4_ASAP7_75t_L``.
+- **Setup margins.** The worst setup slack at SS is under 35 ps at every
+  level (Speed grades). The chip's ingress wiring should keep within the
+  input budget at SS.
+- **Thin hold margins.** Hold repair now keeps 5 ps above the constraints in
+  the partitions instead of 15, and 12 ps at the top's failing ends, so the
+  sign-off hold slacks at FF and flat timing's (Speed grades) are under 12
+  ps at every level. The margins are derived in the specification (Timing
+  budgets). The chip's SI-aware hold analysis has correspondingly less room.
 - **Clock gates.** The SRAM and register gates of release 1.2 (Clock gates
-  above) are timed at SS and FF in both modes. The testbench was not
-  changed for them in release 1.2. Release 1.2.1 adds bench runs that
-  reach the dispatch stage's slot table and the front end's slot counters
-  from the engine's ports (mutants record).
+  above) are timed at SS and FF in both modes. The testbench was not changed
+  for them in release 1.2. Release 1.2.1 adds bench runs that reach the
+  dispatch stage's slot table and the front end's slot counters from the
+  engine's ports (mutants record).

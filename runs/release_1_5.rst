@@ -217,3 +217,33 @@ Not run or not checked
   its bound is kept by the flow.
 - No signal-integrity analysis (integration notes, Weak points).
 - DRC runs on the command's sample of windows at each level.
+
+Figures for the integration notes
+---------------------------------
+
+The integration notes give the figures of these release runs. Most are the
+sign-off command's own (slacks, power, hold buffers, DRC windows and wire
+length). The rest were read from the same runs' outputs:
+
+- Port slacks: the worst ``slack`` row of each pin group in the top's
+  ``timing/func/SS`` and ``FF`` tables, by start or end point.
+- IR drop: the lowest VDD and highest VSS voltage in each level's
+  ``ir/*.voltage.csv``, as a share of 0.7 V.
+- Clock arrivals: one timing session a grade and corner, loaded as
+  ``scripts/flat_timing.tcl`` loads the release build's netlists, SPEF and
+  SDC, which reported the mean, least and greatest late arrival over the
+  top's own, the slices' and the front end's registers, the partitions'
+  clock pins, the slice clock chains and the SRAM clock pins. The session's
+  reporting lines are not part of the repository.
+
+============================= ======== ========
+Late arrival at SS            1.0 GHz  1.1 GHz
+============================= ======== ========
+top's own registers, flat     582.2 ps 449.5 ps
+slices' registers, flat       668.3 ps 536.2 ps
+front end's registers, flat   533.3 ps 429.9 ps
+top's own, top's sign-off     549.3 ps 423.0 ps
+============================= ======== ========
+
+The top's sign-off reads the partitions as timing views, and its port
+budgets count from the register nearest that mean.
