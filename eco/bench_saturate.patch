@@ -144,7 +144,7 @@
    // INGRESS DRIVERS
    contribution port_parts [PORTS][$];
    int          port_beat [PORTS];
-@@ -3639,6 +3698,346 @@
+@@ -3663,6 +3722,346 @@
        check_registers();
      endtask
  
@@ -491,7 +491,7 @@
      // RUN SELECTION
      task automatic run_test();
        case (test_name)
-@@ -3700,6 +4099,11 @@
+@@ -3724,6 +4123,11 @@
            restart_engine();
            test_egress_hold();
          end
@@ -503,7 +503,7 @@
          default: begin
            fail($sformatf("no test named %s", test_name));
          end
-@@ -3759,6 +4163,8 @@
+@@ -3783,6 +4187,8 @@
      slot_waits_allowed = 1'b0;
      slab_waits_allowed = 1'b0;
      cut_results = 0;
@@ -512,7 +512,7 @@
      background_busy = 1'b0;
      noise_on_idle = 1'b1;
      egress_ready_percent = 100;
-@@ -3781,7 +4187,7 @@
+@@ -3805,7 +4211,7 @@
      if (!$value$plusargs("period_ns=%f", core_period)) begin
        core_period = 1.0;
      end

@@ -280,3 +280,31 @@ The slice's survivors are those of release 1.3 and 1.4, and the top's are
 broken copies of the new front end in the run record "Release 1.5" were
 written for the new storage of T, not drawn, and the slab run fails on
 each.
+
+Ring bridge error finish outside an access
+------------------------------------------
+
+A hand-made copy of the ring bridge takes the error finish in every state
+but ``ACCESS`` while the core is in reset, in place of ``ACCESS`` alone
+(``state != ACCESS`` in the third term of ``finish_error``). The copy
+writes the error status into byte 7 of every frame that passes while the
+core is in reset. Frames carried out here end with status ``03`` either
+way, so only a frame that the engine passes on shows the change.
+
+The ring run's core reset case therefore sends, after its write and read,
+three frames inside the same core reset: hop ``01`` and hop ``80`` with
+status ``00``, and hop ``00`` with done set (status ``01``). Each must come
+back with its hop less one and its other bytes as sent, and the case fails
+if the core reset has ended before the last of them returns.
+
+The copy was built in a separate checkout with line 97 of the ring bridge
+edited, and ``make bench`` run there with a build folder of its own. The
+ring run failed on all three frames, and every other run passed::
+
+    BENCH FAIL cycle 29820: ring frame passed on during a core reset at 01
+    returned hop 00 command 01 address 01 status 03, expected 00 01 01 00
+
+The four-state simulator's run of the ring run alone (``make bench-4state``
+with the arguments of the ring run's line in ``tb/runs.txt``) failed the
+copy with the same three lines and passed the RTL as written. The unchanged RTL passes
+``make bench`` and ``make bench-sat``.

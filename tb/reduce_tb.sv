@@ -2972,6 +2972,30 @@ module reduce_tb;
               fail($sformatf("a read during a core reset returned data %08h, sent 5ea10d0e", frame_data(frame)));
             end
           end
+
+          // Frames for other engines, and a frame with done set, pass on with their
+          // status byte unchanged
+          for (int i = 0; i < 3; i++) begin
+            logic [7:0] hop;
+            logic [7:0] status;
+
+            hop = (i == 0) ? 8'h01 : (i == 1) ? 8'h80 : 8'h00;
+            status = (i == 2) ? 8'h01 : 8'h00;
+            ring_frame(hop, 1'b1, REG_SCRATCH, 32'hF0A0_0000 + i, status, got, frame);
+            if (!got) begin
+              fail($sformatf("a frame with hop %02h and status %02h during a core reset did not return",
+                             hop, status));
+            end else begin
+              check_frame(frame, hop, 1'b1, REG_SCRATCH, status, "frame passed on during a core reset");
+              if (frame_data(frame) !== 32'hF0A0_0000 + i) begin
+                fail($sformatf("a frame passed on during a core reset returned data %08h",
+                               frame_data(frame)));
+              end
+            end
+          end
+          if (!core_reset_window) begin
+            fail("the frames of the core reset case ran past the core reset");
+          end
         end
       join
       wait_ready(2000);
