@@ -154,6 +154,8 @@ record, --only, both grades  1cfcfda sign-off        +11.9   0      +6.0   -    
 CI on a clean clone          588ca0e CI              -       -      -      -         -     -                 21 passed, 0 failed
 release 1.5, 1.0 GHz         588ca0e sign-off        +11.9   0      +5.6   8         0     -                 release 1.5, 5 PASS
 release 1.5, 1.1 GHz         588ca0e sign-off        +12.2   0      +7.4   6         0     -                 release 1.5, 5 PASS
+ring fault, bench copy       14dffc1 simulation      -       -      -      -         -     -                 mutants record, 3 fail
+CI on a clean clone          14dffc1 CI              -       -      -      -         -     -                 21 passed, 0 failed
 ============================ ======= =============== ======= ====== ====== ========= ===== ================= ===================
 
 The trial placement rows name the commit whose flow scripts produced them.
@@ -259,4 +261,9 @@ report and the top's overflow. The ``--record`` runs ran on those layouts
 and their figures were committed in 588ca0e. CI and both release runs ran
 on clean checkouts of 588ca0e, the 1.1 GHz grade's release run starting
 once the 1.0 GHz grade's last sign-off had ended.
+
+The ring fault row is the testbench of 14dffc1 on a copy of the RTL with
+the ring bridge's error finish taken outside ``ACCESS`` (mutants record,
+"Ring bridge error finish outside an access"): the ring run failed on its
+three frames passed on during a core reset, and the other ten runs passed.
 

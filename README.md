@@ -85,6 +85,13 @@ layouts in the working build (run record "Release 1.5"), and the release
 runs' record checks passed against them. The final DEFs of all five levels of both grades equal the working
 build's, byte for byte.
 
+Since the release, the testbench alone has changed (commit 14dffc1). The
+ring run's core reset case now also sends frames that the engine passes on,
+and their status byte must come back unchanged. A copy of the ring bridge
+that writes the error status into every frame passing during a core reset
+fails it (mutants record). CI on a clean clone of 14dffc1 passed, and its
+mutants checks gave the slice, front end and top counts in the table.
+
 Closed: the front end's starting utilization, and the 1.1 GHz top's hold
 buffers and `scan_en` slew. Open, in `signoff/pending`: the global route
 overflow left before detailed routing (1.0 GHz top 8 tracks and front end
